@@ -50,9 +50,11 @@ What each reset does alone:
 * ``rst_cfg_n`` resets the cfg side of the register port only.
 
 No port accepts a transfer while the logic behind it is in reset. While lane i is
-in reset, ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low and a
-descriptor or beat addressed to lane i is not accepted (it holds the shared
-stream until the reset ends). ``s_axis_tready`` and ``desc_ready`` are low while
+in reset, ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low. A
+descriptor or beat addressed to lane i can still enter the registered ingress
+stage, since its ready output cannot depend on the address of the transfer that
+follows; it then waits there, holding the shared stream, and moves on once the
+reset has ended. ``s_axis_tready`` and ``desc_ready`` are low while
 the core domain is in reset.
 
 Data format

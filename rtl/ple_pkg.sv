@@ -48,12 +48,12 @@ package ple_pkg;
     stripe_units = 15'd16640 - {5'd0, rate, 8'd0};
   endfunction
 
-  function automatic logic [10:0] footprint_units(input logic large);
-    footprint_units = large ? 11'(LARGE_UNITS) : 11'(SMALL_UNITS);
+  function automatic logic [10:0] footprint_units(input logic large_sector);
+    footprint_units = large_sector ? 11'(LARGE_UNITS) : 11'(SMALL_UNITS);
   endfunction
 
-  function automatic logic [9:0] footprint_words(input logic large);
-    footprint_words = large ? 10'(LARGE_WORDS) : 10'(SMALL_WORDS);
+  function automatic logic [9:0] footprint_words(input logic large_sector);
+    footprint_words = large_sector ? 10'(LARGE_WORDS) : 10'(SMALL_WORDS);
   endfunction
 
   // layout record of one queue entry
@@ -90,5 +90,57 @@ package ple_pkg;
     logic [9:0] seg0_words;
     logic [1:0] rate1;
   } chan_tag_t;
+
+  // running state of one die: room left in its open stripe (0 when no stripe
+  // is open or it is exactly full) and that stripe's rate and class
+  typedef struct packed {
+    logic [14:0] room;
+    logic [1:0]  rate;
+    logic [1:0]  wear_class;
+  } die_state_t;
+
+  // layout record as held in a queue entry; the length follows from the size
+  // bit and the sequence number from the die's committed state
+  typedef struct packed {
+    logic [14:0] start_units;
+    logic [1:0]  rate0;
+    logic [1:0]  rate1;
+    logic        straddle;
+    logic        desc_err;
+    logic [3:0]  cw0;
+    logic [9:0]  word0;
+    logic [9:0]  seg0_words;
+  } entry_record_t;
+
+  // tag queue pointer with wrap bit
+  localparam int TAG_PTR_BITS = 5;
+
+  // Gray code of the ring and tag queue pointers
+  function automatic logic [RING_PTR_BITS-1:0] ring_to_gray(input logic [RING_PTR_BITS-1:0] count);
+    ring_to_gray = count ^ (count >> 1);
+  endfunction
+
+  function automatic logic [RING_PTR_BITS-1:0] ring_from_gray(input logic [RING_PTR_BITS-1:0] gray);
+    for (int i = 0; i < RING_PTR_BITS; i++) begin
+      ring_from_gray[i] = ^(gray >> i);
+    end
+  endfunction
+
+  function automatic logic [TAG_PTR_BITS-1:0] tag_to_gray(input logic [TAG_PTR_BITS-1:0] count);
+    tag_to_gray = count ^ (count >> 1);
+  endfunction
+
+  function automatic logic [TAG_PTR_BITS-1:0] tag_from_gray(input logic [TAG_PTR_BITS-1:0] gray);
+    for (int i = 0; i < TAG_PTR_BITS; i++) begin
+      tag_from_gray[i] = ^(gray >> i);
+    end
+  endfunction
+
+  // top level: buffer slots for each lane, ready margin, gate hold and ID
+  localparam int TOP_BEAT_DEPTH = 5;
+  localparam int TOP_DESC_DEPTH = 4;
+  localparam int TOP_READY_MARGIN = 4;
+  localparam int TOP_GATE_HOLD = 7;
+  localparam logic [31:0] TOP_ID = 32'h504C_4501;
 
 endpackage

@@ -1,0 +1,211 @@
+Erigeron-PLE design review
+==========================
+
+The architecture plan of Erigeron-PLE was reviewed before design work by readers
+who had only the requirements and the plan. Each reader looked for one kind of
+fault (ordinary operation, limits and mode changes, or budgets), worked concrete
+cases through the plan step by step and reported only faults that could be shown
+with a failing case. Each finding was checked against the plan, and its fix is
+now part of the *Erigeron-PLE specification*. The last column names the
+testbench run, as planned in the specification's section "Verification plan",
+or the flow run that covers the finding.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A sector that starts at byte 4 of ring word 7 must write word 7 (bank 3,
+       row 1) and word 8 (bank 0, row 2) in one beat. With one write address and
+       byte mask shared by the banks, bank 0 is written at row 1, which is word 4
+       and may still be unread, and the mask overwrites half of word 7.
+     - high
+     - Each bank gets its own write enable, 7-bit row and 8-bit byte mask at the
+       lane port. Only the rotated data word is shared.
+     - ``straddle`` (rotated sectors at each ring word position mod 4 and across
+       the wrap from word 511 to 0, checked byte for byte), ``workload``
+   * - 2
+     - ``rst_ch_n[5]`` pulses while lane 5 is gated and idle. The drain clears its
+       read pointer, but the core side gets no clock edge to reset on, so its
+       write pointer stays at 412 and the drain sends 412 stale words. A core
+       reset or a scan shift on a gated lane does the same.
+     - high
+     - The regional gate is open while either reset of the lane is asserted and
+       for at least four cycles after the release, and its enable flop resets to
+       on.
+     - ``rst_ch``, ``rst_core`` (each on a gated idle lane and on a busy one,
+       with an access in the first cycle after the release)
+   * - 3
+     - At a commit, die d's open stripe S1 has rate 0 and its next stripe S2 will
+       have rate 3. A 4 KiB footprint at S1 offset 66,444 bytes puts 500 words
+       into S2, but a record and tags with one rate place all 500 in codeword 0,
+       which holds 496 words at rate 3. A commit between the take of that sector
+       and its first byte in S2 also gives S2 two rates.
+     - high
+     - A straddling footprint is carried as two segments, each with its own
+       stripe's rate. A stripe's rate is fixed when the aligner takes the first
+       descriptor whose footprint reaches into it.
+     - ``ratechange`` (4 KiB straddles at stripe ends of each die before, during
+       and after the commit), ``straddle``
+   * - 4
+     - ``rst_ch_n[2]`` asserts while lane 2 holds 6 of the 16 beats of sector X.
+       Discarding during the reset means accepting transfers in reset, and after
+       it the rest of X is paired with the next descriptor, which shifts all
+       later sectors without any error.
+     - high
+     - Both domains of the lane reset together, and transfers for the lane are
+       back-pressured during the reset. Afterwards the lane is out of service,
+       discarding and counting what is sent to it, until firmware clears its
+       ``FLUSH`` bit, which gives a clean restart at a descriptor and sector
+       boundary.
+     - ``rst_ch`` (reset in mid-sector, no port accepting in reset, restart
+       through ``FLUSH``, exact data afterwards)
+   * - 5
+     - The drain has stopped at read pointer 100 and the write pointer is at 611.
+       A full test on complete words finds room, and a split beat then writes
+       bytes 0 to 3 of word 612, which is the unread word 100.
+     - medium
+     - A partly written word counts as occupied in the full test, so the writer
+       stops one word earlier.
+     - ``backpressure``
+   * - 6
+     - Lane 3 is gated with ``desc_ready`` frozen at 1. A descriptor reaches its
+       port two cycles after acceptance, before the clock is back, and is lost.
+       Sector beats that arrive ahead of their descriptor are lost the same way.
+     - medium
+     - The top presents a transfer to a lane only once its gate has been open
+       for a full cycle, and keeps the lane running while it holds a descriptor
+       or beat for it.
+     - ``gating`` (transfers in each cycle of a wake-up, assertion on the
+       four-cycle wake rule)
+   * - 7
+     - On ``rst_core_n`` alone the Gray write pointer falls from 412 to 0 at one
+       edge while the drain learns of the reset through a separate synchronizer,
+       so it can read 619 words or a pointer that never existed. A register
+       read's acknowledge and data can also be cleared under a ``cfg_clk`` edge,
+       in about 9% of reads.
+     - medium
+     - The drain's reset asserts together with the core's. The register port's
+       acknowledge and read-data registers are cleared by the handshake, not by
+       ``rst_core_n`` in mid-transfer.
+     - ``rst_core`` (in mid-traffic and during a register read, at several phase
+       offsets of the clocks)
+   * - 8
+     - 24,000 cells with about 4,700 scan flops need about 3,260 um2 at the scan
+       netlist. That is already 58% of a 70 x 80 um lane, and repair, the clock
+       tree and hold buffers then add 8 to 24%.
+     - medium
+     - The lane is planned at about 76 x 84 um, the lane pitch at about 86 um and
+       the top at about 730 x 180 um, all to be set again from the first
+       synthesis.
+     - first synthesis and placement of both levels, with utilization measured
+   * - 9
+     - A tag carries die, codeword, word, rate and keep edges but no length, so
+       the drain can't tell a 67-word sector from a 515-word one and tags the
+       next sector wrongly.
+     - low
+     - Each tag carries the sector's length in words.
+     - ``workload`` (mixed sizes, tags of each beat checked)
+   * - 10
+     - Die 0's stripe is open at class 1 when a descriptor for die 0 names
+       class 2. Changing the stripe's rate breaks the rate of the words already
+       laid, and opening a new stripe breaks the packing.
+     - low
+     - A die's class changes only at a stripe boundary. A mismatching descriptor
+       is laid out at the open stripe's rate and flagged as a descriptor error.
+     - ``errors`` (flag and layout checked)
+
+The budget reader also worked the following figures by hand. They are estimates
+until the named runs confirm them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Budget
+     - Hand estimate
+     - Confirmed by
+   * - Regional gate enable, setup slack at SS (derived in the specification,
+       section "Clock plan")
+     - about 360 ps
+     - clock tree and routed timing of the top, clock report at SS
+   * - Regional gate enable, hold slack at FF
+     - about 190 ps
+     - routed timing of the top, clock report at FF
+   * - SRAM write path, hold repair
+     - about one hold buffer per SRAM input
+     - placement, clock tree and hold repair of the top
+   * - Running-offset loop of the layout unit at SS
+     - about 490 ps
+     - first synthesis of the lane
+   * - 64-bit CRC update of the aligner at SS
+     - about 450 ps
+     - first synthesis of the lane
+   * - ``clk_core`` insertion window of 480 to 595 ps
+     - met only at SS, where the plan places it
+     - clock tree of both levels, latency reported at SS and FF
+
+Second review
+-------------
+
+A second review of the specification, done the same way, found four cases that
+the plan had left open. Each is now a rule of the *Erigeron-PLE specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - a
+     - A 4 KiB descriptor of class 2 straddles the end of die 1's class-1 stripe.
+       The plan does not say whether the next stripe takes class 1 or class 2, so
+       both its rate and whether the next class-2 descriptor is flagged depend on
+       an unwritten choice.
+     - medium
+     - A straddling descriptor's class sets the class of the stripe it enters,
+       without an error. Every other descriptor, and the straddler in its first
+       stripe, is checked against the stripe in which it starts.
+     - ``straddle`` (straddler of a new class), ``errors``
+   * - b
+     - ``rst_ch_n[3]`` asserts 100 ps before a ``clk_core`` edge. A reset
+       synchronizer whose output drives synchronous-reset logic directly makes
+       ``sec_ready`` fall in mid-cycle, so the gearbox can count a beat that the
+       lane never took. If the core side also clears its Gray write pointer
+       before the drain is in reset, the drain sees the pointer jump.
+     - high
+     - Two plain flops follow each asynchronous reset synchronizer, so assertion
+       is synchronous too. Transfers stop first, and the Gray pointers are
+       cleared only once both domains' reset state has crossed.
+     - ``rst_ch``, ``rst_core`` (at several phase offsets), clock-domain crossing
+       check of the sign-off run
+   * - c
+     - ``stat_desc_ready[4]`` falls only when the top has no room left for
+       lane 4. A host that sees the fall late still has up to four descriptors in
+       flight, the extra ones meet ``desc_ready`` low, and the shared descriptor
+       stream stops for all lanes.
+     - medium
+     - ``stat_desc_ready[i]`` falls while the top can still take the four
+       descriptors that a host can have in flight, and ``stat_lane_ready[i]``
+       does the same for beats.
+     - ``stall``
+   * - d
+     - A change for class 1 is pending when ``rst_ch_n[6]`` asserts while lane 6
+       has a noted stripe. The reset discards the rest of that stripe and the
+       lane stays out of service afterwards, so a controller that waits for
+       lane 6 to complete the stripe keeps the change pending for good.
+     - medium
+     - The rate-change controller treats a lane in reset or out of service as
+       drained, and the lane drops its notes.
+     - ``rate_reset``
