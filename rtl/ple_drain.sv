@@ -322,7 +322,10 @@ module ple_drain
   assign chan_cw = out_tag.cw;
   assign chan_word = out_tag.word;
   assign chan_rate = out_tag.rate;
-  assign chan_first = out_tag.first;
-  assign chan_last = out_tag.last;
+
+  // Qualified by chan_valid, so that the two flags are known after reset
+  // while the output buffer still holds no word.
+  assign chan_first = chan_valid & out_tag.first;
+  assign chan_last = chan_valid & out_tag.last;
 
 endmodule

@@ -105,6 +105,8 @@ module ple_layout
     end
 
     for (int k = 0; k < W; k++) begin
+      logic [DIES-1:0] die_hot;
+
       slot_valid[k] = 1'b0;
       slot_large[k] = 1'b0;
       slot_die[k] = '0;
@@ -119,8 +121,9 @@ module ple_layout
         end
       end
       for (int d = 0; d < DIES; d++) begin
-        slot_die_hot[k][d] = slot_valid[k] & (slot_die[k] == 2'(d));
+        die_hot[d] = slot_valid[k] & (slot_die[k] == 2'(d));
       end
+      slot_die_hot[k] = die_hot;
     end
   end
 
@@ -185,6 +188,8 @@ module ple_layout
       logic         own_large;
       logic         own_small;
       logic [6:0]   own_blocks;
+      logic [13:0]  units_ahead;
+      logic [3:0]   rate_hot;
 
       // slot m holds the same die and comes ahead of slot k in window order
       for (int m = 0; m < W; m++) begin
@@ -203,19 +208,22 @@ module ple_layout
       own_large = read_large[k];
       own_small = |read_die_hot[k] & ~read_large[k];
       own_blocks = {3'd0, own_large, 2'd0, own_small};
-      begin_units[k] = footprint_sum(large_count, small_count, total_count);
-      end_units[k][13:7] = begin_units[k][13:7] + own_blocks;
-      end_units[k][6:0] = begin_units[k][6:0] + {4'd0, own_large | own_small, 1'b0, own_large | own_small};
+      units_ahead = footprint_sum(large_count, small_count, total_count);
+      begin_units[k] = units_ahead;
+      end_units[k] = {units_ahead[13:7] + own_blocks, units_ahead[6:0] + {4'd0, own_large | own_small, 1'b0, own_large | own_small}};
       slot_rate[k] = rate_table[2 * read_class[k] +: 2];
       for (int r = 0; r < 4; r++) begin
-        slot_rate_hot[k][r] = slot_rate[k] == 2'(r);
+        rate_hot[r] = slot_rate[k] == 2'(r);
       end
+      slot_rate_hot[k] = rate_hot;
     end
 
     for (int d = 0; d < DIES; d++) begin
-      logic [W-1:0] column;
+      logic [W-1:0]    column;
+      logic [DIES-1:0] hot;
       for (int k = 0; k < W; k++) begin
-        column[k] = read_die_hot[k][d];
+        hot = read_die_hot[k];
+        column[k] = hot[d];
       end
       share[d] = footprint_sum(popcount(column & read_large), popcount(column & ~read_large), popcount(column));
     end
@@ -266,9 +274,12 @@ module ple_layout
 
   always_comb begin
     for (int k = 0; k < W; k++) begin
+      logic [DIES-1:0] hot;
+
+      hot = sum_die_hot[k];
       room_of_slot[k] = '0;
       for (int d = 0; d < DIES; d++) begin
-        room_of_slot[k] = room_of_slot[k] | ({15{sum_die_hot[k][d]}} & state[d].room);
+        room_of_slot[k] = room_of_slot[k] | ({15{hot[d]}} & state[d].room);
       end
       reach[k] = {1'b0, sum_end[k]} > room_of_slot[k];
       first[k] = reach[k] & ({1'b0, sum_begin[k]} <= room_of_slot[k]);
@@ -280,14 +291,19 @@ module ple_layout
       logic [3:0][14:0] wrapped;
       logic [14:0]      stripe;
       logic [14:0]      room_next;
+      logic [DIES-1:0]  hot;
+      logic [3:0]       rate_hot;
+      die_state_t       advanced;
 
-      next_rate_hot[d] = '0;
+      rate_hot = '0;
       next_class[d] = '0;
       for (int k = 0; k < W; k++) begin
-        next_rate_hot[d] = next_rate_hot[d] | ({4{sum_die_hot[k][d] & first[k]}} & sum_rate_hot[k]);
-        next_class[d] = next_class[d] | ({2{sum_die_hot[k][d] & first[k]}} & sum_class[k]);
+        hot = sum_die_hot[k];
+        rate_hot = rate_hot | ({4{hot[d] & first[k]}} & sum_rate_hot[k]);
+        next_class[d] = next_class[d] | ({2{hot[d] & first[k]}} & sum_class[k]);
       end
-      next_rate[d] = {next_rate_hot[d][3] | next_rate_hot[d][2], next_rate_hot[d][3] | next_rate_hot[d][1]};
+      next_rate_hot[d] = rate_hot;
+      next_rate[d] = {rate_hot[3] | rate_hot[2], rate_hot[3] | rate_hot[1]};
 
       difference = {1'b0, state[d].room} - {2'd0, sum_share[d]};
       crossing = difference[15];
@@ -300,12 +316,13 @@ module ple_layout
       for (int r = 0; r < 4; r++) begin
         stripe = stripe_units(2'(r));
         wrapped[r] = {difference[14:8] + stripe[14:8], difference[7:0]};
-        room_next = room_next | ({15{next_rate_hot[d][r]}} & wrapped[r]);
+        room_next = room_next | ({15{rate_hot[r]}} & wrapped[r]);
       end
 
-      state_next[d].room = room_next;
-      state_next[d].rate = crossing ? next_rate[d] : state[d].rate;
-      state_next[d].wear_class = crossing ? next_class[d] : state[d].wear_class;
+      advanced.room = room_next;
+      advanced.rate = crossing ? next_rate[d] : state[d].rate;
+      advanced.wear_class = crossing ? next_class[d] : state[d].wear_class;
+      state_next[d] = advanced;
     end
   end
 
