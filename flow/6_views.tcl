@@ -1,0 +1,36 @@
+# Views of the placed lane for the top: abstract LEF and a Liberty timing
+# model, one corner a session so that each view keeps its own delays
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/$level/settings.tcl
+
+set corner $::env(CORNER)
+set views $::env(LANE_VIEWS)
+file mkdir $views
+read_checkpoint 5_place $corner
+set block [ord::get_db_block]
+
+# No driving cells in the model's constraints. The reset inputs lose their
+# max delay here, so that the model keeps their recovery and removal checks
+# and the top's own bound on its reset ports reaches them.
+set lane_views 1
+read_level_constraints
+unset_path_exceptions -setup -from [get_ports {rst_core_n rst_ch_n}]
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ch_n}]
+set_wire_parasitics
+estimate_parasitics -placement
+
+if {$corner eq "SS"} {
+  # The lane owns every layer up to its top routing layer over its whole
+  # area, routed or not yet, so the abstract blocks them all
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $views/ple_lane.lef
+}
+
+set name ple_lane_[string tolower $corner]
+write_timing_model -library_name $name -cell_name ple_lane $views/$name.lib
