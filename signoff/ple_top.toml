@@ -27,6 +27,22 @@ lef = "build/ple_lane/views/ple_lane.lef"
 gds = "build/ple_lane/6_final.gds"
 lib = { slow = "build/ple_lane/views/ple_lane_SS.lib", fast = "build/ple_lane/views/ple_lane_FF.lib", typical = "build/ple_lane/views/ple_lane_TT.lib" }
 
+# Ports that the specification's budgets leave out: scan in both modes, and
+# every port in shift mode, with the budgets that the SDC gives them.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is the worst
+clk_core setup slack at SS with 5% OCV and the specified uncertainty, hold the
+worst hold slack at SS, both in ps. Clocks are ideal until the clock tree is
+built. Area is the standard-cell area in um2, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - 87b94fa
+     - ple_lane
+     - placement
+     - +28.3
+     - 0
+     - +20.1
+     - not routed
+     - not routed
+     - 4,333
+     - :doc:`p1_first_placement`
+   * - P1
+     - 87b94fa
+     - ple_top
+     - placement
+     - +28.8
+     - 0
+     - +21.1
+     - not routed
+     - not routed
+     - 8,057
+     - :doc:`p1_first_placement`
