@@ -71,7 +71,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=straddle",
+      "+test=ratechange",
+      "+test=rst_core",
+      "+test=rst_ch",
+      "+test=rst_cfg",
+      "+test=gating",
+      "+test=regs",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=ratereset",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,7 +115,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=straddle",
+      "+test=ratechange",
+      "+test=rst_core",
+      "+test=rst_ch",
+      "+test=rst_cfg",
+      "+test=gating",
+      "+test=regs",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=ratereset",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

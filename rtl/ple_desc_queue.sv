@@ -226,7 +226,11 @@ module ple_desc_queue
         noted[d] <= (committed_next[d].room != '0) && (committed_next[d].wear_class == rate_req_class);
       end
     end else if (closes) begin
-      noted[head_die] <= 1'b0;
+      for (int d = 0; d < DIES; d++) begin
+        if (head_die == 2'(d)) begin
+          noted[d] <= 1'b0;
+        end
+      end
     end
   end
 

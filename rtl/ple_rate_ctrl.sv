@@ -94,7 +94,11 @@ module ple_rate_ctrl
             state <= RATE_IDLE;
             pending <= 1'b0;
             rate_commit <= 1'b1;
-            rate_table[2*request_class_q +: 2] <= last_rate;
+            for (int c = 0; c < CLASSES; c++) begin
+              if (request_class_q == 2'(c)) begin
+                rate_table[2*c +: 2] <= last_rate;
+              end
+            end
           end
         end
       endcase

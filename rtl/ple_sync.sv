@@ -1,5 +1,7 @@
-// Two-flop synchronizer. With ASYNC_RESET the chain is a reset synchronizer:
-// d is tied high, rst_n clears every stage at once and release follows clk.
+// Synchronizer of STAGES flops (at least two). With ASYNC_RESET the chain is a
+// reset synchronizer: d is tied high, rst_n clears every stage at once and the
+// release follows clk. The stages are one packed vector, stage 0 in the lowest
+// WIDTH bits.
 module ple_sync #(
   parameter int WIDTH = 1,
   parameter int STAGES = 2,
@@ -12,36 +14,26 @@ module ple_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage [STAGES];
+  logic [STAGES*WIDTH-1:0] chain;
 
   if (ASYNC_RESET) begin : g_async
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int i = 0; i < STAGES; i++) begin
-          stage[i] <= RESET_VALUE;
-        end
+        chain <= {STAGES{RESET_VALUE}};
       end else begin
-        stage[0] <= d;
-        for (int i = 1; i < STAGES; i++) begin
-          stage[i] <= stage[i-1];
-        end
+        chain <= {chain[(STAGES-1)*WIDTH-1:0], d};
       end
     end
   end else begin : g_sync
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        for (int i = 0; i < STAGES; i++) begin
-          stage[i] <= RESET_VALUE;
-        end
+        chain <= {STAGES{RESET_VALUE}};
       end else begin
-        stage[0] <= d;
-        for (int i = 1; i < STAGES; i++) begin
-          stage[i] <= stage[i-1];
-        end
+        chain <= {chain[(STAGES-1)*WIDTH-1:0], d};
       end
     end
   end
 
-  assign q = stage[STAGES-1];
+  assign q = chain[STAGES*WIDTH-1 -: WIDTH];
 
 endmodule
