@@ -186,6 +186,8 @@ def gen_ratechange(rng):
             items += [Item(1, 1, 0) for _ in range(14 + 8 * (lane - 4))]
             items.append(Item(0, 3, 1, hold=HELD_REQUEST))
             items += [Item(0, 3, 1) for _ in range(16)]
+            # queued behind the straddler, so a re-lay at the commit starts them in the next stripe
+            items += [Item(0, 3, 0) for _ in range(6)]
             items += [Item(1, 1, 0) for _ in range(2)]
         items.append(Item(2, 3, 0, hold=HELD_COMMIT))
         items += [Item(2, 3, 1), Item(0, 3, 0), Item(2, 3, 0)]
@@ -196,14 +198,21 @@ def gen_ratechange(rng):
 
 def gen_rst_core(rng):
     """Three core resets, each starting a new epoch on every lane; lane 7 is idle
-    and gated at the first one."""
+    and gated at the first one. Lanes 3, 6 and 7 are out of service at the third
+    and discard two entries before it."""
     entries = []
     for lane in range(8):
         items = []
         for epoch in range(3):
             count = 2 if (lane == 7 and epoch == 0) else 14
             items += mixed_items(lane, rng, count, large_every=10, epoch=epoch)
-        items += mixed_items(lane, rng, 10, large_every=10, epoch=3)
+        last = 3
+        if lane in (3, 6, 7):
+            c = die_classes(lane)
+            items += [Item(1, c[1], 0, epoch=3, discard=True),
+                      Item(2, c[2], 0, epoch=3, discard=True, desc_only=True)]
+            last = 4
+        items += mixed_items(lane, rng, 10, large_every=10, epoch=last)
         e, _ = lane_entries(lane, items, rng)
         entries += e
     return entries, "three core resets in traffic, then a clean epoch"
@@ -264,6 +273,10 @@ def gen_regs(rng):
                      Item(0, classes[0], 0, epoch=1, discard=True),
                      Item(1, classes[1], 0, epoch=1, discard=True, desc_only=True),
                      Item(0, classes[0], 0, epoch=2)]
+        elif lane in (0, 4):
+            items = [Item(0, classes[0], 0),
+                     Item(1, classes[1], 0, epoch=1, discard=True),
+                     Item(2, classes[2], 0, epoch=1, discard=True, desc_only=True)]
         else:
             items = [Item(0, classes[0], 0)]
         e, _ = lane_entries(lane, items, rng)
@@ -308,6 +321,7 @@ def gen_ratereset(rng):
     for lane in range(8):
         if lane in (0, 1):
             items = [Item(1, 2, 0), Item(0, 0, 0), Item(1, 2, 0)]
+            items += [Item(3, 0, 0, epoch=1, discard=True)]
             items += [Item(1, 2, 0, epoch=2), Item(1, 2, 1, epoch=2), Item(0, 0, 0, epoch=2)]
             items += [Item(2, 2, 0, epoch=2, hold=HELD_COMMIT), Item(1, 2, 0, epoch=2)]
         else:

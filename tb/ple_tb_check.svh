@@ -13,6 +13,7 @@ bit          rx_first [LANES][LARGE_WORDS];
 bit          rx_last  [LANES][LARGE_WORDS];
 realtime     rx_time  [LANES][LARGE_WORDS];
 int  rx_count [LANES];
+realtime previous_done_time [LANES];   // data of the lane's previous sector complete at the port
 int  rx_entry [LANES];
 int  words_seen [LANES];
 int  sectors_checked [LANES];
@@ -72,6 +73,7 @@ endfunction
 
 function automatic void rx_flush(input int l);
   rx_count[l] = 0;
+  previous_done_time[l] = 0;
   expect_head[l] = expect_tail[l];
   held_valid[l] = 0;
 endfunction
@@ -88,9 +90,12 @@ function automatic int pick_rate(input int l, input int wear_class, input int ob
   t_first = rx_time[l][0];
   allow_old = 1;
   allow_new = 1;
+  // The aligner takes a descriptor only after the lane's previous sector, so a take
+  // whose predecessor's data came after the commit is after the commit too.
   if (!rc_commit_seen || t_first < rc_last_high) begin
     allow_new = 0;
-  end else if (desc_accept_time[l][n] > rc_commit_time || rc_new_seen[l]) begin
+  end else if (desc_accept_time[l][n] > rc_commit_time || rc_new_seen[l]
+               || previous_done_time[l] > rc_commit_time) begin
     allow_old = 0;
   end
   if (allow_old && allow_new) begin
@@ -268,6 +273,7 @@ function automatic void check_sector(input int l);
     end
   end
   sectors_checked[l]++;
+  previous_done_time[l] = data_done_time[l][n];
   if (desc_err) expected_desc_errors[l]++;
   if (frame_err) expected_frame_errors[l]++;
   if (straddle) straddles_checked[l]++;

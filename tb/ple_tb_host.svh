@@ -48,6 +48,7 @@ int  expected_frame_errors [LANES];
 int  expected_sector_discards [LANES];
 int  last_accept_cycle [LANES];
 realtime desc_accept_time [LANES][MAX_ENTRIES];
+realtime data_done_time [LANES][MAX_ENTRIES];   // last beat that the aligner consumes
 
 // expected sectors of each lane in descriptor order
 int  expect_entry [LANES][MAX_ENTRIES];
@@ -227,8 +228,13 @@ function automatic void desc_accepted(input int l, input int n, input int edge_c
 endfunction
 
 function automatic void beat_accepted(input int l, input int n, input int b, input bit last, input int edge_cycle);
+  int expected;
   accepted_beats[l]++;
   sector_beat[l] = b + 1;
+  expected = stream_beats(desc_large(entry_desc(entry[l][n])));
+  if (b == expected - 1 || (last && b < expected)) begin
+    data_done_time[l][n] = $realtime;
+  end
   if (last) begin
     accepted_sectors[l]++;
     sector_beat[l] = 0;

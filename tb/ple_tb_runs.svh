@@ -8,6 +8,7 @@ task automatic bench_start();
     ready_mode[l] = 0;
     ready_percent[l] = 100;
     rx_count[l] = 0;
+    previous_done_time[l] = 0;
     words_seen[l] = 0;
     sectors_checked[l] = 0;
     straddles_checked[l] = 0;
@@ -132,6 +133,31 @@ task automatic check_discard_registers();
                (32'(expected_sector_discards[l]) << 16) | 32'(expected_desc_discards[l]), 32'hFFFF_FFFF,
                $sformatf("LANE_DISCARDS[%0d]", l));
   end
+endtask
+
+// stop a lane's traffic at the end of its current sector
+task automatic stop_lane(input int l);
+  desc_limit[l] = desc_next[l];
+  sector_limit[l] = sector_next[l] + ((sector_beat[l] > 0) ? 1 : 0);
+  repeat (2) @(negedge clk_core);
+  desc_limit[l] = desc_next[l];
+  sector_limit[l] = sector_next[l] + ((sector_beat[l] > 0) ? 1 : 0);
+  while (sector_beat[l] != 0 || (desc_busy && desc_lane_now == l) || (beat_busy && beat_lane_now == l)) begin
+    @(negedge clk_core);
+  end
+  hold_desc[l] = 1;
+  hold_beats[l] = 1;
+  desc_limit[l] = MAX_ENTRIES;
+  sector_limit[l] = MAX_ENTRIES;
+endtask
+
+// wait until the host has sent every entry of the lane's current epoch
+task automatic wait_epoch_sent(input int l);
+  while (next_desc_entry(l) >= 0 || next_sector_entry(l) >= 0 || (desc_busy && desc_lane_now == l)
+         || (beat_busy && beat_lane_now == l)) begin
+    @(negedge clk_core);
+  end
+  repeat (30) @(negedge clk_core);
 endtask
 
 // workload: all lanes, every chan_ready high, utilization in steady state
@@ -276,25 +302,32 @@ task automatic run_rst_core();
       rate_request(1, 3, 1);
     end
     if (r == 2) begin
-      // lane 3 out of service at the core reset, which returns it to service
-      // stop lane 3 at the end of its current sector
-      desc_limit[3] = desc_next[3];
-      sector_limit[3] = sector_next[3] + ((sector_beat[3] > 0) ? 1 : 0);
-      repeat (2) @(negedge clk_core);
-      sector_limit[3] = sector_next[3] + ((sector_beat[3] > 0) ? 1 : 0);
-      while (sector_beat[3] != 0 || (desc_busy && desc_lane_now == 3) || (beat_busy && beat_lane_now == 3)) begin
-        @(negedge clk_core);
+      // lanes 3, 6 and 7 out of service and discarding at the core reset, which
+      // returns them to service and clears the counters
+      int reset_lanes [3] = '{3, 6, 7};
+      foreach (reset_lanes[i]) begin
+        stop_lane(reset_lanes[i]);
       end
-      hold_desc[3] = 1;
-      hold_beats[3] = 1;
       repeat (12) @(negedge clk_core);
-      channel_reset_assert(3, 0.15);
+      foreach (reset_lanes[i]) begin
+        channel_reset_assert(reset_lanes[i], 0.15 + 0.1 * i);
+      end
       repeat (10) @(negedge clk_core);
-      channel_reset_clean(3);
+      foreach (reset_lanes[i]) begin
+        channel_reset_clean(reset_lanes[i]);
+      end
       #(40.0);
-      channel_reset_release(3);
-      repeat (20) @(negedge clk_core);
-      reg_expect(REG_FLUSH, 32'h8, 32'hFF, "FLUSH after the reset of lane 3");
+      foreach (reset_lanes[i]) begin
+        channel_reset_release(reset_lanes[i]);
+        advance_epoch(reset_lanes[i], 3, 0);
+        hold_desc[reset_lanes[i]] = 0;
+        hold_beats[reset_lanes[i]] = 0;
+      end
+      foreach (reset_lanes[i]) begin
+        wait_epoch_sent(reset_lanes[i]);
+      end
+      reg_expect(REG_FLUSH, 32'hC8, 32'hFF, "FLUSH after the resets of lanes 3, 6 and 7");
+      check_discard_registers();
     end
     fork
       begin
@@ -316,16 +349,13 @@ task automatic run_rst_core();
         core_reset(r == 2 ? 200.0 : 60.0, 1);
       end
     join
-    hold_desc[3] = 0;
-    hold_beats[3] = 0;
-    desc_limit[3] = MAX_ENTRIES;
-    sector_limit[3] = MAX_ENTRIES;
     // first register access after the reset
     reg_expect(REG_RATE_TABLE, 32'hE4, 32'hFFFF_FFFF, "RATE_TABLE after core reset");
     reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after core reset");
     reg_expect(REG_RATE_REQ, 32'h0, 32'h8000_0000, "RATE_REQ pending after core reset");
     reg_expect(REG_FLUSH, 32'h0, 32'hFF, "FLUSH after core reset");
     if (stat_rate_pending) fail("stat_rate_pending high after core reset");
+    if (r == 2) check_discard_registers();
   end
   wait_drained(30000.0);
   report_counts();
@@ -628,7 +658,17 @@ task automatic run_regs();
     reg_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address after a write");
   end
   reg_write_value(REG_FLUSH, 32'h0000_00FF);
-  check_all_registers(32'hE4, 32'h0, 32'h0, 32'h0, "after writes to read-only and unmapped addresses");
+
+  // an address that is not a multiple of 4 names no register
+  for (int i = 0; i < 3; i++) begin
+    reg_expect(8'h01 + 8'(i), 32'h0, 32'hFFFF_FFFF, "misaligned address");
+  end
+  reg_expect(8'h05, 32'h0, 32'hFFFF_FFFF, "misaligned address");
+  reg_write_value(8'h09, 32'h0000_0001);
+  reg_write_value(8'h15, 32'h0000_0000);
+  repeat (20) @(negedge clk_core);
+  if (stat_rate_pending) fail("a write to the misaligned address 0x09 requested a rate change");
+  check_all_registers(32'hE4, 32'h0, 32'h0, 32'h0, "after writes to read-only, unmapped and misaligned addresses");
 
   // GATE_CTRL read and write
   reg_write_value(REG_GATE_CTRL, 32'h0);
@@ -723,11 +763,18 @@ task automatic run_regs();
   channel_reset_release(0);
   channel_reset_release(4);
   wait_commit(3000.0);
+  advance_epoch(0, 1, 0);
+  advance_epoch(4, 1, 0);
+  wait_epoch_sent(0);
+  wait_epoch_sent(4);
   reg_expect(REG_RATE_TABLE, 32'hE6, 32'hFFFF_FFFF, "RATE_TABLE after class 0 to rate 2");
   reg_expect(REG_FLUSH, 32'h11, 32'hFF, "FLUSH after the resets of lanes 0 and 4");
   reg_write_value(REG_FLUSH, 32'h11);
   out_of_service[0] = 0;
   out_of_service[4] = 0;
+  if (expected_desc_discards[0] != 2 || expected_sector_discards[4] != 1) begin
+    fail("regs run: lanes 0 and 4 must each discard two descriptors and one sector");
+  end
   check_all_registers(32'hE6, 32'h0200, 32'h0, 32'h0, "at the end");
   report_counts();
 endtask
@@ -855,8 +902,10 @@ task automatic run_ratereset();
   #(300.0);
   if (!stat_rate_pending) fail("rate change committed at the reset of lane 0 with lane 1 still noted");
   reg_expect(REG_FLUSH, 32'h1, 32'hFF, "FLUSH after the reset of lane 0");
+  advance_epoch(0, 1, 0);
   hold_desc[0] = 0;
   hold_beats[0] = 0;
+  wait_epoch_sent(0);
 
   // lane 0 back in service during the change opens class-2 stripes that are not noted
   flush_lane(0, 2);
@@ -874,8 +923,10 @@ task automatic run_ratereset();
   channel_reset_release(1);
   wait_commit(3000.0);
   reg_expect(REG_RATE_TABLE, 32'hC4, 32'hFFFF_FFFF, "RATE_TABLE after class 2 to rate 0");
+  advance_epoch(1, 1, 0);
   hold_desc[1] = 0;
   hold_beats[1] = 0;
+  wait_epoch_sent(1);
   flush_lane(1, 2);
   wait_drained(20000.0);
   report_counts();
@@ -883,6 +934,31 @@ task automatic run_ratereset();
     require_traffic(l, 5);
   end
   if (rate_seen[0] == 0 || rate_seen[2] == 0) fail("class 2 stripes of the old and the new rate must both be checked");
+
+  // lanes 2 to 7 hold class 3 stripes on die 2; they leave one at a time and the
+  // change commits only when the last one does
+  rate_request(3, 1, 1);
+  notes_keep_sure();
+  for (int l = 2; l < LANES; l++) begin
+    if (!note_valid[l][2]) fail($sformatf("lane %0d must hold a noted class 3 stripe on die 2", l));
+  end
+  begin
+    int order [6] = '{2, 3, 4, 5, 7, 6};
+    foreach (order[i]) begin
+      #(300.0);
+      if (!stat_rate_pending) fail($sformatf("class 3 change committed before lane %0d left", order[i]));
+      channel_reset_assert(order[i], 0.05 * i);
+      repeat (10) @(negedge clk_core);
+      channel_reset_clean(order[i]);
+      #(40.0);
+      channel_reset_release(order[i]);
+    end
+  end
+  wait_commit(3000.0);
+  reg_expect(REG_RATE_TABLE, 32'h44, 32'hFFFF_FFFF, "RATE_TABLE after class 3 to rate 1");
+  reg_expect(REG_FLUSH, 32'hFC, 32'hFF, "FLUSH after the resets of lanes 2 to 7");
+  reg_write_value(REG_FLUSH, 32'hFC);
+  reg_expect(REG_FLUSH, 32'h0, 32'hFF, "FLUSH after returning lanes 2 to 7");
   check_discard_registers();
   check_error_registers();
 endtask
