@@ -208,4 +208,4 @@ the plan had left open. Each is now a rule of the *Erigeron-PLE specification*.
      - medium
      - The rate-change controller treats a lane in reset or out of service as
        drained, and the lane drops its notes.
-     - ``rate_reset``
+     - ``ratereset``

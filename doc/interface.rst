@@ -230,7 +230,8 @@ All status outputs are registered on ``clk_core``.
 
 Clock gating: the top stops lane i's clock while lane i is idle and nothing is
 held for it. If a descriptor or beat for lane i is accepted at the top's ports at
-rising edge t, ``stat_lane_active[i]`` is high at edge t+4 at the latest and
+rising edge t, ``stat_lane_active[i]`` is high from edge t+4 at the latest (the
+value that it takes at that edge) and
 stays high until the lane is idle again. The gate is open while either of the
 lane's resets is asserted and for at least four cycles after its release, and
 while a rate change is pending. ``scan_en`` opens every gate.
@@ -296,7 +297,8 @@ The host then lowers ``reg_req``, and ``reg_ack`` falls some cycles later. A new
 request may start once ``reg_ack`` is low. An access takes effect in the core
 domain once, between the rise of ``reg_req`` and the rise of ``reg_ack``; one
 that arrives during core reset waits for the reset to end. Addresses are byte
-addresses of 32-bit registers. Unmapped addresses read 0 and ignore writes.
+addresses of 32-bit registers. An address that is not a multiple of 4 is
+unmapped. Unmapped addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1

@@ -841,7 +841,7 @@ Run               What it drives and checks
                   early and late ``tlast``, and reserved descriptor bits set.
 ``backpressure``  ``chan_ready`` held low until the ring fills, with split beats
                   at the boundary, then released, with all bytes checked.
-``rate_reset``    A lane reset or taken out of service while a rate change is
+``ratereset``     A lane reset or taken out of service while a rate change is
                   pending, and a lane returned to service before the commit.
 ``stall``         One channel stalled while the others run, and a host that
                   follows the ready status, which must not see

@@ -30,7 +30,7 @@ built. Area is the standard-cell area in um2, macros excluded.
      - not routed
      - not routed
      - 4,333
-     - :doc:`p1_first_placement`
+     - p1_first_placement.rst
    * - P1
      - 87b94fa
      - ple_top
@@ -41,4 +41,4 @@ built. Area is the standard-cell area in um2, macros excluded.
      - not routed
      - not routed
      - 8,057
-     - :doc:`p1_first_placement`
+     - p1_first_placement.rst
