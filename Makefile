@@ -94,3 +94,6 @@ ple_lane-views: ple_lane-place
 ple_top-scan: ple_lane-views
 
 .PHONY: $(foreach level,ple_lane ple_top,$(foreach stage,synth scan floorplan pdn place check,$(level)-$(stage)) clean-$(level))
+
+# continuous integration
+include ci.mk
