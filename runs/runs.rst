@@ -20,6 +20,17 @@ built. Area is the standard-cell area in um2, macros excluded.
      - DRC
      - Area
      - Record
+   * - B1
+     - 5fdebbc
+     - ple_top
+     - bench and mutants on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b1_bench_and_mutants.rst
    * - P1
      - 87b94fa
      - ple_lane
