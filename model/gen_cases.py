@@ -15,6 +15,7 @@ Entry fields:
   [87]      descriptor held until the rate change has committed
   [88]      descriptor only, no sector
   [89]      sector only, no descriptor
+  [91:90]   rate change (0 for the run's first) that bits 86 and 87 wait for
   [191:128] record word 1
   [223:192] CRC-32
   [233:224] word, [237:234] codeword, [239:238] rate of the first word
@@ -32,6 +33,10 @@ OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "c
 
 HELD_REQUEST = 1 << 86
 HELD_COMMIT = 1 << 87
+
+
+def second_change(hold):
+    return hold | 1 << 90
 
 
 class Item:
@@ -168,32 +173,66 @@ def gen_straddle(rng):
     return entries, "stripe straddles on every die, rotated sectors at every ring position"
 
 
+LANE4_BETWEEN = 18
+
+
 def gen_ratechange(rng):
-    """Class 3 changes from rate 3 to rate 0. Lanes 0 to 3 hold noted class-3 stripes
-    on die 0 from the start; lanes 4 to 7 open theirs once the request is accepted,
-    so that their stripe ends fall before, around and after the commit. Die 2 sectors of class 3 are
-    held until the commit is seen and must open at the new rate."""
+    """Class 3 changes from rate 3 to rate 0, then class 2 from rate 2 to rate 1.
+
+    For the first change lanes 0 to 4 hold noted class-3 stripes on die 0 from
+    the start. Lane 4 sends the most die-1 sectors in between, so its stripe
+    closes last, with its ring full, and the commit has to wait for the drain
+    of lane 4 alone. Lanes 5 and 7 open their class-3 stripes once the request
+    is accepted, so that their stripe ends fall before, around and after the
+    commit. Die 2 sectors of class 3 are held until the commit is seen and must
+    open at the new rate.
+
+    Lane 6 meanwhile fills a class-2 stripe on die 3 to within one footprint of
+    its end and waits. The second change is requested with every other lane
+    quiet, so the commit follows the drain of the sector that closes lane 6's
+    stripe, while lane 6 goes on with more sectors behind it."""
     entries = []
     for lane in range(8):
         items = []
-        if lane < 4:
+        if lane < 5:
             # the first stripe is open before the request, the rest of it is sent after
+            between = 3 * lane if lane < 4 else LANE4_BETWEEN
             items.append(Item(0, 3, 1))
-            items += [Item(1, 1, 0) for _ in range(3 * lane)]
+            items += [Item(1, 1, 0) for _ in range(between)]
             items.append(Item(0, 3, 1, hold=HELD_REQUEST))
             items += [Item(0, 3, 1) for _ in range(15)]
-        else:
-            items += [Item(1, 1, 0) for _ in range(14 + 8 * (lane - 4))]
+            if lane == 4:
+                items += [Item(0, 3, 0) for _ in range(6)]
+                items += [Item(1, 1, 0) for _ in range(2)]
+        elif lane in (5, 7):
+            items += [Item(1, 1, 0) for _ in range(31 if lane == 5 else 39)]
             items.append(Item(0, 3, 1, hold=HELD_REQUEST))
             items += [Item(0, 3, 1) for _ in range(16)]
             # queued behind the straddler, so a re-lay at the commit starts them in the next stripe
             items += [Item(0, 3, 0) for _ in range(6)]
             items += [Item(1, 1, 0) for _ in range(2)]
-        items.append(Item(2, 3, 0, hold=HELD_COMMIT))
-        items += [Item(2, 3, 1), Item(0, 3, 0), Item(2, 3, 0)]
+        else:
+            items += [Item(3, 2, 1) for _ in range(15)]
+            # five more sectors leave lane 6's ring count between 500 and
+            # 1,600 words past its drain target of the first change, where
+            # a stale target reads as drained
+            items += [Item(1, 1, 1) for _ in range(5)]
+            items.append(Item(3, 2, 1, hold=second_change(HELD_REQUEST)))
+            items.append(Item(3, 2, 1))
+            items.append(Item(0, 2, 0, hold=second_change(HELD_COMMIT)))
+            items += [Item(3, 2, 0), Item(0, 2, 0)]
+        if lane != 6:
+            items.append(Item(2, 3, 0, hold=HELD_COMMIT))
+            items += [Item(2, 3, 1), Item(0, 3, 0), Item(2, 3, 0)]
         e, _ = lane_entries(lane, items, rng, known=False)
         entries += e
-    return entries, "rate change of class 3 under traffic"
+
+    # Lane 4's closing sector ends at ring count 16 x 515 + 18 x 67 = 9,446
+    # (1,254 modulo 4,096), with bit 7 set, so a drain target off by 128 words
+    # moves the commit ahead of the drain.
+    closing = 16 * m.burst_words(1) + LANE4_BETWEEN * m.burst_words(0)
+    assert closing % 4096 & 128, closing
+    return entries, "rate changes of classes 3 and 2 under traffic"
 
 
 def gen_rst_core(rng):

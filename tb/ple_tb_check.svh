@@ -52,8 +52,13 @@ bit  rc_new_seen [LANES];
 // stripes that were surely noted at the request: lane, die and sequence number
 bit  note_valid [LANES][DIES];
 int  note_seq [LANES][DIES];
-realtime note_end_time [LANES][DIES];
+realtime note_end_time [LANES][DIES];   // last word of the sector that completes it
 int  noted_checked = 0;
+// what else the commit may wait for: the sectors accepted before the request
+bit  rc_bound_check = 0;
+bit  rc_maybe_noted [LANES][DIES];
+int  rc_pre_tail [LANES];
+realtime rc_pre_end [LANES];
 
 // footprint of the sector being checked
 logic [7:0] footprint [4120];
@@ -182,7 +187,7 @@ function automatic void check_sector(input int l);
     straddle = 1;
     seg0 = stripe_words(rate0) - first_word;
     if (note_valid[l][die] && note_seq[l][die] == seq) begin
-      note_end_time[l][die] = rx_time[l][seg0 - 1];
+      note_end_time[l][die] = rx_time[l][count - 1];
     end
     die_open_stripe(l, die, wear_class, pick_rate(l, wear_class, int'(rx_rate[l][seg0]), n));
     die_offset[l][die] = end_units - size;
@@ -278,6 +283,10 @@ function automatic void check_sector(input int l);
   if (frame_err) expected_frame_errors[l]++;
   if (straddle) straddles_checked[l]++;
   if (straddle && rate0 != rate1) two_rate_straddles++;
+  if (straddle && rc_any) begin
+    $display("INFO lane %0d entry %0d: straddle from rate %0d into rate %0d, first word at %0.1f ns", l, n, rate0,
+             rate1, rx_time[l][0]);
+  end
   if (rot != 0) rotated_checked[l]++;
   rate_seen[rate0]++;
   rate_seen[rate1]++;
@@ -317,6 +326,9 @@ function automatic void receive_word(input int l);
   d = entry_desc(entry[l][rx_entry[l]]);
   if (chan_last[l] || rx_count[l] == burst_words(desc_large(d))) begin
     check_sector(l);
+    if (expect_head[l] + 1 == rc_pre_tail[l]) begin
+      rc_pre_end[l] = $realtime;
+    end
     rx_count[l] = 0;
     expect_head[l]++;
   end
@@ -433,7 +445,7 @@ always @(negedge clk_core) begin
     rc_commit_seen = 1;
     rc_commit_time = $realtime;
     rc_commits++;
-    rate_commit_done = 1;
+    rate_commits_seen++;
     tb_table = 8'((tb_table & ~(8'd3 << (2 * rc_class))) | (8'(rc_new) << (2 * rc_class)));
     $display("INFO rate change committed at %0.3f ns: class %0d rate %0d -> %0d, table %h", $realtime,
              rc_class, rc_old, rc_new, tb_table);
@@ -447,19 +459,67 @@ always @(negedge clk_core) begin
   end
 end
 
-// a noted stripe's last word must have left the ring before the commit
-function automatic void check_notes_at_end();
+// Sectors that the commit may wait for, noted when the request is acknowledged.
+// A lane drains every sector taken at the request, all of which were accepted
+// before it, and a stripe of the class is noted only if it is open or one of
+// those sectors may open it.
+function automatic void note_drain_bounds();
+  int m;
   for (int l = 0; l < LANES; l++) begin
+    rc_pre_tail[l] = expect_tail[l];
+    rc_pre_end[l] = (expect_head[l] == expect_tail[l]) ? $realtime : 0;
+    for (int d = 0; d < DIES; d++) begin
+      rc_maybe_noted[l][d] = die_open[l][d] && die_class[l][d] == rc_class;
+    end
+    for (int q = expect_head[l]; q < expect_tail[l]; q++) begin
+      m = expect_entry[l][q % MAX_ENTRIES];
+      if (desc_class(entry_desc(entry[l][m])) == rc_class) begin
+        rc_maybe_noted[l][desc_die(entry_desc(entry[l][m]))] = 1;
+      end
+    end
+  end
+endfunction
+
+// The commit comes once every noted stripe is complete and the sector that
+// completed it has left the ring, since the lane latches its write pointer
+// after that sector. Where the bench knows everything that the lanes wait
+// for, the commit must also follow the last of it within 300 ns.
+function automatic void check_notes_at_end();
+  realtime bound;
+  bit known;
+  bound = rc_ack_time;
+  known = rc_bound_check && rc_commit_seen;
+  for (int l = 0; l < LANES; l++) begin
+    if (out_of_service[l] || lane_in_reset[l]) begin
+      continue;
+    end
+    if (rc_pre_end[l] == 0) begin
+      known = 0;
+    end else if (rc_pre_end[l] > bound) begin
+      bound = rc_pre_end[l];
+    end
     for (int dd = 0; dd < DIES; dd++) begin
+      if (rc_maybe_noted[l][dd] && !note_valid[l][dd]) begin
+        known = 0;
+      end
       if (note_valid[l][dd] && rc_commit_seen) begin
         if (note_end_time[l][dd] == 0) begin
           fail($sformatf("rate change committed before noted stripe %0d of lane %0d die %0d was complete",
                          note_seq[l][dd], l, dd));
         end else if (rc_commit_time + 20.0 < note_end_time[l][dd]) begin
-          fail($sformatf("rate change committed at %0.3f ns, noted stripe of lane %0d die %0d ended on the channel at %0.3f ns",
+          fail($sformatf("rate change committed at %0.3f ns, the sector completing the noted stripe of lane %0d die %0d left the channel at %0.3f ns",
                          rc_commit_time, l, dd, note_end_time[l][dd]));
+        end else if (note_end_time[l][dd] > bound) begin
+          bound = note_end_time[l][dd];
         end
       end
+    end
+  end
+  if (known) begin
+    $display("INFO rate change committed %0.1f ns after the last word that it waits for", rc_commit_time - bound);
+    if (rc_commit_time > bound + 300.0) begin
+      fail($sformatf("rate change committed at %0.3f ns, the last word that it waits for left the channel at %0.3f ns",
+                     rc_commit_time, bound));
     end
   end
 endfunction

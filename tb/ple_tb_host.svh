@@ -20,8 +20,8 @@ int  core_release_cycle = 0;
 int  lane_release_cycle [LANES];
 int  lane_assert_cycle [LANES];
 int  core_assert_cycle = 0;
-bit  rate_request_done = 0;
-bit  rate_commit_done = 0;
+int  rate_requests_accepted = 0;
+int  rate_commits_seen = 0;
 int  desc_turn = 0;
 int  beat_turn = 0;
 
@@ -154,10 +154,10 @@ function automatic bit desc_eligible(input int l);
   if (n >= desc_limit[l]) begin
     return 0;
   end
-  if (entry_hold_request(e) && !rate_request_done) begin
+  if (entry_hold_request(e) && rate_requests_accepted <= entry_hold_index(e)) begin
     return 0;
   end
-  if (entry_hold_commit(e) && !rate_commit_done) begin
+  if (entry_hold_commit(e) && rate_commits_seen <= entry_hold_index(e)) begin
     return 0;
   end
   // beats first: the descriptor follows the first beat of its sector

@@ -127,6 +127,10 @@ function automatic bit entry_sector_only(input logic [255:0] e);
   return e[89];
 endfunction
 
+function automatic int entry_hold_index(input logic [255:0] e);
+  return int'(e[91:90]);
+endfunction
+
 // die contexts of the bench's lane models
 bit          die_open       [LANES][DIES];
 int          die_class      [LANES][DIES];

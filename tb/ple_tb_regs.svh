@@ -96,7 +96,6 @@ task automatic rate_request(input int wear_class, input int rate, input bit expe
     rc_old = rate_of_class(tb_table, wear_class);
     rc_new = rate;
     rc_request_time = $realtime;
-    rate_commit_done = 0;
     for (int l = 0; l < LANES; l++) begin
       rc_new_seen[l] = 0;
       for (int d = 0; d < DIES; d++) begin
@@ -111,7 +110,8 @@ task automatic rate_request(input int wear_class, input int rate, input bit expe
   reg_write_value(REG_RATE_REQ, 32'(wear_class) | (32'(rate) << 8));
   if (expect_accept) begin
     rc_ack_time = $realtime;
-    rate_request_done = 1;
+    rate_requests_accepted++;
+    note_drain_bounds();
     repeat (20) @(negedge clk_core);
     if (!rc_seen_high) begin
       fail($sformatf("rate request of class %0d to rate %0d: stat_rate_pending never rose", wear_class, rate));

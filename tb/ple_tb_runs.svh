@@ -54,6 +54,11 @@ function automatic bit lane_drained(input int l);
   return host_done(l) && expect_head[l] == expect_tail[l] && rx_count[l] == 0;
 endfunction
 
+// every sector accepted so far has been checked
+function automatic bit lane_drained_so_far(input int l);
+  return expect_head[l] == expect_tail[l] && rx_count[l] == 0;
+endfunction
+
 function automatic bit all_drained();
   for (int l = 0; l < LANES; l++) begin
     if (!lane_drained(l)) begin
@@ -229,29 +234,33 @@ task automatic run_straddle();
   check_error_registers();
 endtask
 
-// ratechange: class 3 moves from rate 3 to rate 0 under traffic
+// ratechange: class 3 moves from rate 3 to rate 0 under traffic, with lane 4's
+// stripe the last to complete, then class 2 from rate 2 to rate 1 on lane 6 alone
+function automatic int surely_noted();
+  int notes;
+  notes = 0;
+  for (int l = 0; l < LANES; l++) begin
+    for (int d = 0; d < DIES; d++) begin
+      notes += note_valid[l][d];
+    end
+  end
+  return notes;
+endfunction
+
 task automatic run_ratechange();
   logic [31:0] value;
   bench_start();
   for (int l = 0; l < LANES; l++) begin
     expected_desc_errors[l] = 0;
   end
+  rc_bound_check = 1;
   host_enable = 1;
-  for (int l = 0; l < 4; l++) begin
+  for (int l = 0; l < 5; l++) begin
     wait_until_checked(l, 1, 10000.0);
   end
   rate_request(3, 0, 1);
   notes_keep_sure();
-  begin
-    int notes;
-    notes = 0;
-    for (int l = 0; l < LANES; l++) begin
-      for (int d = 0; d < DIES; d++) begin
-        notes += note_valid[l][d];
-      end
-    end
-    if (notes < 4) fail($sformatf("only %0d stripes surely noted at the request, the run needs 4", notes));
-  end
+  if (surely_noted() < 5) fail($sformatf("only %0d stripes surely noted at the request, the run needs 5", surely_noted()));
   reg_read(REG_RATE_REQ, value);
   if (rc_pending && value != 32'h8000_0003) begin
     fail($sformatf("RATE_REQ reads %h during the change, expected 80000003", value));
@@ -270,11 +279,37 @@ task automatic run_ratechange();
   reg_expect(REG_RATE_TABLE, 32'h24, 32'hFFFF_FFFF, "RATE_TABLE after the commit");
   reg_expect(REG_RATE_REQ, 32'h0000_0003, 32'hFFFF_FFFF, "RATE_REQ after the commit");
   reg_expect(REG_STATUS, 32'h000, 32'h107, "STATUS after the commit");
-  wait_drained(30000.0);
+
+  // second change once every lane is quiet: lane 6 waits with its class-2
+  // stripe less than one footprint short of its end
+  begin
+    bit quiet;
+    quiet = 0;
+    while (!quiet) begin
+      @(negedge clk_core);
+      quiet = 1;
+      for (int l = 0; l < LANES; l++) begin
+        if ((l != 6 && !host_done(l)) || !lane_drained_so_far(l)) quiet = 0;
+      end
+    end
+  end
   check_notes_at_end();
+  repeat (20) @(negedge clk_core);
+  rate_request(2, 1, 1);
+  notes_keep_sure();
+  if (!note_valid[6][3]) fail("lane 6 must hold a noted class 2 stripe on die 3");
+  wait_commit(20000.0);
+  #(300.0);
+  check_notes_at_end();
+  reg_expect(REG_RATE_TABLE, 32'h14, 32'hFFFF_FFFF, "RATE_TABLE after the second commit");
+  reg_expect(REG_RATE_REQ, 32'h0000_0102, 32'hFFFF_FFFF, "RATE_REQ after the second commit");
+  wait_drained(30000.0);
   report_counts();
-  $display("INFO %0d noted stripes ended before the commit was seen, %0d straddles into a stripe of another rate, %0d stripes where either rate was legal",
+  $display("INFO %0d noted stripes ended before a commit was seen, %0d straddles into a stripe of another rate, %0d stripes where either rate was legal",
            noted_checked, two_rate_straddles, free_rate_choices);
+  if (two_rate_straddles == 0 || free_rate_choices == 0) begin
+    fail("the rate change run needs a straddle into a stripe of the new rate and a stripe taken around the commit");
+  end
   for (int l = 0; l < LANES; l++) begin
     require_traffic(l, 10);
     if (straddles_checked[l] == 0) fail($sformatf("lane %0d: no straddle in the rate change run", l));
