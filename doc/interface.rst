@@ -355,7 +355,9 @@ Rate change
 A write to ``RATE_REQ`` while no change is pending accepts the request. Every
 lane then notes which of its dies have an open stripe of that class whose rate is
 fixed. The request commits once every lane reports that each noted stripe is
-complete and its last word has left the ring. A lane that is in reset or out of
+complete and its last word has left the ring. A lane counts a stripe complete
+when the sector that fills it, or straddles out of it, has been written to the
+ring whole, so the commit follows the last word of that sector. A lane that is in reset or out of
 service counts as done and drops its notes. Until the commit, new stripes of
 that class still open at the old rate. At the commit ``RATE_TABLE`` changes and
 every lane lays out again, at the new rate, the queued descriptors that the
