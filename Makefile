@@ -1,4 +1,4 @@
-# Erigeron-PLE layout flow, from RTL to placement, for ple_lane and ple_top.
+# Erigeron-PLE layout flow, from RTL to GDS, for ple_lane and ple_top.
 # Each stage runs only when the content of its inputs has changed (see
 # flow/run_stage.sh), so a restored build folder is reused as it stands.
 
@@ -24,7 +24,7 @@ COMMON := flow/common.tcl
 
 .PHONY: all lane top check clean-lane clean-top libs
 all: lane top
-lane: ple_lane-views ple_lane-check
+lane: ple_lane-handoff ple_lane-check
 top: ple_top-place ple_top-check
 check: ple_lane-check ple_top-check
 
@@ -69,31 +69,108 @@ $(1)-place: $(1)-pdn
 	$(RUN) $(2) 5_place "flow/5_place.tcl $(COMMON) flow/reports.tcl flow/$(1)/settings.tcl $(5) sdc/$(1)_func.sdc $(2)/4_pdn.odb" "$(2)/5_place.odb" \
 	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_place.tcl
 
-$(1)-check: $(1)-place
+# Scan chains by location on the placed database
+$(1)-stitch: $(1)-place
+	$(RUN) $(2) 5_1_stitch "flow/5_1_stitch.tcl $(COMMON) flow/$(1)/settings.tcl flow/$(1)/scan.tcl $(5) sdc/$(1)_func.sdc $(2)/5_place.odb" "$(2)/5_1_stitch.odb $(2)/reports/scan_chains.txt" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_1_stitch.tcl
+
+# Clock trees, then setup and hold repair at SS and FF
+$(1)-cts: $(1)-stitch
+	$(RUN) $(2) 5_2_cts "flow/5_2_cts.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(5) sdc/$(1)_func.sdc $(2)/5_1_stitch.odb" "$(2)/5_2_cts.odb" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_2_cts.tcl
+
+$(1)-grt: $(1)-cts
+	$(RUN) $(2) 5_3_grt "flow/5_3_grt.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(5) sdc/$(1)_func.sdc $(2)/5_2_cts.odb" "$(2)/5_3_grt.odb $(2)/5_3_grt.guide" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_3_grt.tcl
+
+$(1)-route: $(1)-grt
+	$(RUN) $(2) 5_4_route "flow/5_4_route.tcl $(COMMON) flow/$(1)/settings.tcl $(5) $(2)/5_3_grt.odb" "$(2)/5_4_route.odb" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_4_route.tcl
+
+# Filler, final database, DEF, netlist and SPEF, then timing on the SPEF
+$(1)-final: $(1)-route
+	$(RUN) $(2) 6_final "flow/6_final.tcl $(COMMON) $(TIMING) flow/$(1)/settings.tcl $(5) $(2)/5_4_route.odb" "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/6_final.tcl
+
+$(1)-report: $(1)-final
+	$(RUN) $(2) 6_report "flow/6_report.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl $(5) sdc/$(1)_func.sdc $(2)/6_final.odb $(2)/6_final.spef" "$(2)/reports/final_corners.txt" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/6_report.tcl
+
+$(1)-gds: $(1)-final
+	$(RUN) $(2) 6_gds "flow/6_gds.sh $(2)/6_final.def" "$(2)/6_final.gds" \
+	  flow/6_gds.sh $(1) $(2)
+
+# Hand-off views: GDS, netlist, SPEF for each corner (the kit has one set
+# of extraction rules), SDC for each mode, and the level's own views
+$(1)-handoff: $(1)-gds $(1)-report $$($(1)_HANDOFF_DEPS)
+	mkdir -p $(2)/handoff
+	cp $(2)/6_final.gds $(2)/handoff/$(1).gds
+	cp $(2)/6_final.v $(2)/handoff/$(1).v
+	for corner in SS FF; do cp $(2)/6_final.spef $(2)/handoff/$(1)_$$$${corner}.spef; done
+	for mode in func shift; do cp sdc/$(1)_$$$${mode}.sdc $(2)/handoff/$(1)_$$$${mode}.sdc; done
+	$$(if $$($(1)_HANDOFF_FILES),cp $$($(1)_HANDOFF_FILES) $(2)/handoff/)
+
+# Floorplan, pin, scan and routing-layer targets on the stitched database
+$(1)-check: $(1)-stitch
 	env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 clean-$(1):
 	rm -rf $(2)
 endef
 
-LANE_VIEW_FILES := $(LANE_VIEWS)/ple_lane.lef $(LANE_VIEWS)/ple_lane_ss.lib $(LANE_VIEWS)/ple_lane_ff.lib
+LANE_VIEW_FILES := $(LANE_VIEWS)/ple_lane.lef $(LANE_VIEWS)/ple_lane_SS.lib $(LANE_VIEWS)/ple_lane_FF.lib \
+  $(LANE_VIEWS)/ple_lane_TT.lib
+ple_lane_HANDOFF_DEPS := ple_lane-views
+ple_lane_HANDOFF_FILES := $(LANE_VIEW_FILES)
+TIMING := flow/timing.tcl
 
 $(eval $(call level_stages,ple_lane,$(LANE_DIR),$(LANE_RTL),,))
 $(eval $(call level_stages,ple_top,$(TOP_DIR),$(TOP_RTL),ple_lane,$(LANE_VIEW_FILES)))
 
-# The lane's abstract and timing views for the top, one corner a session
+# The lane's abstract and timing views for the top, one corner a session,
+# from the final lane (LANE_VIEW_STAGE=5_place gives views of the placed
+# lane, with ideal clocks)
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_INPUTS := $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_DIR)/6_final.spef)
 .PHONY: ple_lane-views
-ple_lane-views: ple_lane-place
-	$(RUN) $(LANE_DIR) 6_views_ss "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_DIR)/5_place.odb" \
-	  "$(LANE_VIEWS)/ple_lane.lef $(LANE_VIEWS)/ple_lane_ss.lib" \
-	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=SS $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
-	$(RUN) $(LANE_DIR) 6_views_ff "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_DIR)/5_place.odb" \
-	  "$(LANE_VIEWS)/ple_lane_ff.lib" \
-	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=FF $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+ple_lane-views: ple_lane-$(if $(filter 6_final,$(LANE_VIEW_STAGE)),final,place)
+	$(RUN) $(LANE_DIR) 6_views_SS "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_VIEW_INPUTS)" \
+	  "$(LANE_VIEWS)/ple_lane.lef $(LANE_VIEWS)/ple_lane_SS.lib" \
+	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=SS VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+	$(RUN) $(LANE_DIR) 6_views_FF "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_VIEW_INPUTS)" \
+	  "$(LANE_VIEWS)/ple_lane_FF.lib" \
+	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=FF VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+	$(RUN) $(LANE_DIR) 6_views_TT "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_VIEW_INPUTS)" \
+	  "$(LANE_VIEWS)/ple_lane_TT.lib" \
+	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=TT VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+
+# The lane's stages run on six threads whoever starts them, so that their
+# stamps hold
+LANE_THREADS := 6
+LANE_TARGETS := $(foreach stage,synth scan floorplan pdn place stitch cts grt route final report gds handoff check views,ple_lane-$(stage))
+$(LANE_TARGETS): override NUM_THREADS := $(LANE_THREADS)
+$(LANE_TARGETS): override STAGE_SETTINGS := threads=$(LANE_THREADS)
 
 ple_top-scan: ple_lane-views
 
-.PHONY: $(foreach level,ple_lane ple_top,$(foreach stage,synth scan floorplan pdn place check,$(level)-$(stage)) clean-$(level))
+# The top's clock stage also runs the trunk and balance scripts that its
+# cts.tcl sources, so their content joins the stage's stamp
+TOP_CLOCK_HOOKS := $(shell cat flow/ple_top/clock_trunk.tcl flow/ple_top/clock_balance.tcl flow/ple_top/clock_groups.tcl | sha256sum | cut -c1-16)
+ple_top-cts: private STAGE_SETTINGS += clock_hooks=$(TOP_CLOCK_HOOKS)
+
+# Clock report of the final top: insertion per sink group, the lanes'
+# clock pins and the regional gates' enable slack at SS and FF
+.PHONY: ple_top-clock-report
+ple_top-clock-report: ple_top-final
+	$(RUN) $(TOP_DIR) 6_clock_report "flow/ple_top/clock_report.tcl flow/ple_top/clock_groups.tcl $(COMMON) $(TIMING) flow/ple_top/settings.tcl $(LANE_VIEW_FILES) sdc/ple_top_func.sdc $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef" \
+	  "$(TOP_DIR)/reports/clock_report.txt" \
+	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/clock_report.tcl
+
+# The top's GDS holds the lanes' layout, and the SRAMs have none
+ple_top-gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64
+ple_top-gds: export GDS_EXTRA_FILES := $(LANE_DIR)/6_final.gds
+
+.PHONY: $(foreach level,ple_lane ple_top,$(foreach stage,synth scan floorplan pdn place stitch cts grt route final report gds handoff check,$(level)-$(stage)) clean-$(level))
 
 # continuous integration
 include ci.mk

@@ -16,7 +16,9 @@ ci-function:
 	signoff run signoff/ple_lane.toml --only lock,design --out $(CI_OUT)/lane_function
 	signoff run signoff/ple_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
 
-ci-flow: ple_lane-place ple_lane-check ple_top-place ple_top-check
+# The top is placed on views of the placed lane, so that CI does not route the lane
+ci-flow:
+	$(MAKE) LANE_VIEW_STAGE=5_place ple_lane-place ple_lane-check ple_top-place ple_top-check
 
 ci-early: ci-flow
 	signoff run signoff/ple_lane.toml --early $(BUILD)/ple_lane/5_place.odb --out $(CI_OUT)/lane_early

@@ -1,13 +1,25 @@
-# Views of the placed lane for the top: abstract LEF and a Liberty timing
-# model, one corner a session so that each view keeps its own delays
+# Views of the lane for the top: abstract LEF and a Liberty timing model,
+# one corner a session so that each view keeps its own delays. The views
+# come from the final lane on its extracted parasitics (VIEW_STAGE 6_final,
+# the default) or from the placed lane with ideal clocks (5_place).
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level/settings.tcl
 
 set corner $::env(CORNER)
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 set views $::env(LANE_VIEWS)
 file mkdir $views
-read_checkpoint 5_place $corner
+read_checkpoint $stage $corner
 set block [ord::get_db_block]
+
+# Parasitics first, so that the port budgets count from the tree's arrival
+if {$stage eq "6_final"} {
+  read_spef $level_dir/6_final.spef
+  set ::clock_tree_built 1
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 
 # No driving cells in the model's constraints. The reset inputs lose their
 # max delay here, so that the model keeps their recovery and removal checks
@@ -16,12 +28,10 @@ set lane_views 1
 read_level_constraints
 unset_path_exceptions -setup -from [get_ports {rst_core_n rst_ch_n}]
 unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ch_n}]
-set_wire_parasitics
-estimate_parasitics -placement
 
 if {$corner eq "SS"} {
   # The lane owns every layer up to its top routing layer over its whole
-  # area, routed or not yet, so the abstract blocks them all
+  # area, so the abstract blocks them all
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
   set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
@@ -32,5 +42,10 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/ple_lane.lef
 }
 
-set name ple_lane_[string tolower $corner]
+set name ple_lane_$corner
 write_timing_model -library_name $name -cell_name ple_lane $views/$name.lib
+
+# The top's flow still reads the lower-case names
+set alias $views/ple_lane_[string tolower $corner].lib
+file delete $alias
+file link -symbolic $alias $name.lib

@@ -1,6 +1,7 @@
 # Holds a placed database and the flow's settings to the floorplan and scan
 # targets. Exits 1 on any miss and on anything that can't be read.
-# env: LEVEL, LEVEL_DIR, CHECK_DB (default LEVEL_DIR/5_place.odb)
+# env: LEVEL, LEVEL_DIR, CHECK_DB (default LEVEL_DIR/5_1_stitch.odb, the
+# placed database with its scan chains)
 set failures {}
 proc fail {message} {
   lappend ::failures $message
@@ -13,8 +14,9 @@ proc pass {message} {
 if {[catch {
   set level $::env(LEVEL)
   set flow_dir [file dirname [file normalize [info script]]]
-  set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(LEVEL_DIR)/5_place.odb"}]
+  set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(LEVEL_DIR)/5_1_stitch.odb"}]
   source $flow_dir/$level/settings.tcl
+  source $flow_dir/$level/scan.tcl
   read_db $database
   set block [ord::get_db_block]
   if {$block eq "NULL"} {
@@ -46,12 +48,13 @@ if {$core_area <= 0} {
   exit 1
 }
 
-# Utilization: placed cells, taps and macros over the core
+# Utilization: placed cells, taps and macros over the core, filler apart
 set cell_area 0.0
 set macros {}
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
@@ -186,6 +189,184 @@ if {$scan_flops == 0} {
   fail "no scan flops"
 } else {
   pass "$scan_flops scan flops, $synchronizer_flops reset synchronizer flops"
+}
+
+# Scan chains: each runs from its scan input port through SI pins to the
+# scan output port of the same index, on the clock that scan.tcl gives it,
+# every scan flop is on exactly one chain, the chains of a clock are of
+# balanced length, and no chain ends on a synchronizer's first stage (a
+# register of a *sync instance that no other register of it feeds)
+proc clock_port {net} {
+  global clock_of_net
+  if {[info exists clock_of_net($net)]} {
+    return $clock_of_net($net)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port [$bterm getName]
+    }
+  }
+  if {$port eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs $pin
+        }
+      }
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set inputs [list [$inst findITerm CLK]]
+      }
+      if {[llength $inputs] == 1} {
+        set port [clock_port [[lindex $inputs 0] getNet]]
+      }
+    }
+  }
+  set clock_of_net($net) $port
+  return $port
+}
+
+# SI pins and output ports that a net reaches, through buffers
+proc scan_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[scan_loads [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+proc fanin_flops {net {depth 3}} {
+  set found {}
+  if {$net eq "NULL" || $depth < 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend found {*}[fanin_flops [$pin getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc first_stage {inst} {
+  if {![regexp {^(.*sync)\.[a-z_]+\\?\[} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach flop [fanin_flops [[$inst findITerm D] getNet]] {
+    if {[regexp {^(.*sync)\.[a-z_]+\\?\[} [$flop getName] -> other] && $other eq $group} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set on_chain {}
+set chain_misses 0
+set chain_lengths {}
+if {![info exists scan_chains]} {
+  fail "no scan_chains in $level/scan.tcl"
+  incr chain_misses
+} else {
+  dict for {clock indices} $scan_chains {
+    foreach index $indices {
+      set in_bterm [$block findBTerm "scan_in\[$index\]"]
+      if {$in_bterm eq "NULL" || [$in_bterm getNet] eq "NULL"} {
+        fail "chain $index has no port scan_in\[$index\]"
+        incr chain_misses
+        continue
+      }
+      set net [$in_bterm getNet]
+      set length 0
+      set last ""
+      set end ""
+      while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+          set end "[llength $loads] scan loads after [expr {$last eq {} ? {the input port} : [$last getName]}]"
+          break
+        }
+        lassign [lindex $loads 0] kind object
+        if {$kind eq "port"} {
+          set end $object
+          break
+        }
+        if {[dict exists $on_chain $object]} {
+          set end "[$object getName] a second time"
+          break
+        }
+        dict set on_chain $object $index
+        incr length
+        set last $object
+        set flop_clock [clock_port [[$object findITerm CLK] getNet]]
+        if {$flop_clock ne $clock} {
+          fail "chain $index ($clock) holds [$object getName] on $flop_clock"
+          incr chain_misses
+        }
+        set net [[$object findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          set end "an open QN of [$object getName]"
+          break
+        }
+      }
+      if {$end ne "scan_out\[$index\]"} {
+        fail "chain $index from scan_in\[$index\] ends on $end, planned scan_out\[$index\]"
+        incr chain_misses
+      }
+      if {$last ne "" && [first_stage $last]} {
+        fail "chain $index ends on [$last getName], a synchronizer's first stage"
+        incr chain_misses
+      }
+      dict lappend chain_lengths $clock $length
+    }
+  }
+}
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr scan_flop_count
+  if {![dict exists $on_chain $inst]} {
+    incr chain_misses
+    if {$chain_misses <= 20} {
+      fail "scan flop [$inst getName] is on no chain"
+    }
+  }
+}
+dict for {clock lengths} $chain_lengths {
+  set low [tcl::mathfunc::min {*}$lengths]
+  set high [tcl::mathfunc::max {*}$lengths]
+  if {$high - $low > 0.02 * $high + 2} {
+    fail "chains on $clock range from $low to $high flops"
+    incr chain_misses
+  }
+}
+if {!$chain_misses} {
+  pass "[dict size $on_chain] of $scan_flop_count scan flops on [llength [concat {*}[dict values $chain_lengths]]] chains ([join [lmap {clock lengths} $chain_lengths {format "%s: %s" $clock [join $lengths /]}] {, }])"
 }
 
 # Routing layers: the database's, the settings' and the specification's

@@ -132,4 +132,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     -region [span bottom [expr {$x0 + 0.1 * $lane_width}] [expr {$x0 + 0.9 * $lane_width}]]
 }
 
-place_pins -hor_layers $west_pin_layers -ver_layers $pin_layers -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
+# Pins at least 0.5 um apart, so that each bus spreads over its span. At
+# one track apart the placer stacked the 256 ingress bits within 7 um of
+# the north edge, and global routing overflowed on M4 and M6 below them.
+place_pins -hor_layers $west_pin_layers -ver_layers $pin_layers -corner_avoidance 2 -min_distance 0.5

@@ -1,0 +1,21 @@
+# ple_lane settings of the stages after placement: clock trees for clk_core
+# and ch_clk, repair margins, global routing
+
+# Estimates for the tree's wires on M5, where it is routed
+set clock_wire_layer M5
+
+# Buffers of the tree and its root
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_tree_options {-dont_use_dummy_load}
+
+# Repair margins in ps. Hold keeps 5 ps more than the block needs, since
+# flat timing at the top reads hold inside the lane 4 to 6 ps worse.
+set setup_margin 5
+set hold_margin 5
+
+# Global routing: tracks kept free for the detailed router on each layer.
+# The platform's flat 25% left ten edges overflowing on M3, M5 and M6 at
+# the north edge, where the pins stand, while the layers above M3 were
+# less than a third used, so the upper layers keep less.
+set routing_adjustment {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10}

@@ -1,0 +1,112 @@
+# ple_top clock balance at SS, once the register trees are built: every
+# register and SRAM clock pin near the planned insertion, the lane pins
+# early by the lane's own latency, the read clocks matched to the lane's
+# ch_clk tree. Each delay chain of clock_trunk.tcl gets its length from the
+# measured arrivals; all lanes share one length per branch, so that they
+# stay matched. Inside a column the tree builder leaves each clock gate's
+# registers and the ungated ones on trees of their own depth; each of these
+# groups gets a chain that brings it to the latest group of its column.
+source $flow_dir/$level/clock_groups.tcl
+
+set register_insertion 535.0
+set delay_step 20.0
+set lane_core_latency [lane_view_latency clk_core 200.0]
+set lane_channel_latency [lane_view_latency ch_clk 150.0]
+set lane_pin_target [expr {$register_insertion - $lane_core_latency}]
+
+proc update_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Clock gates below a net, through buffers
+proc column_gates {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[column_gates [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Groups of a column: the ungated registers below the builder's own root
+# for them, and the registers behind each clock gate on the column's net
+set column_groups {}
+dict for {lane inst} $clock_lanes {
+  set groups {}
+  set net [$block findNet clk_column_${lane}_regs]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set groups column_regs_delay_$lane [list [$iterm getInst] A [clock_sinks $net]]
+      }
+    }
+  }
+  foreach gate [column_gates [[[find_cell clk_column_$lane] findITerm Y] getNet]] {
+    set name "gate_delay_[string map {\\ {} [ _ ] _ . _} [$gate getName]]"
+    dict set groups $name [list $gate CLK [clock_sinks [[$gate findITerm GCLK] getNet]]]
+  }
+  dict set column_groups $lane $groups
+}
+set group_count {}
+
+set column_count {}
+set lane_count 0
+set write_count 0
+set read_count 0
+for {set round 0} {$round < 4} {incr round} {
+  update_arrivals
+  set lane_arrival [mean_arrival $lane_pins]
+  set write_arrival [mean_arrival $write_pins]
+  set read_target [expr {[mean_arrival $channel_pins] + $lane_channel_latency}]
+  set read_arrival [mean_arrival $read_pins]
+  puts [format "balance round %d: lane pins %.1f (target %.1f, chain %d), SRAM write %.1f (chain %d), SRAM read %.1f (target %.1f, chain %d)" \
+    $round $lane_arrival $lane_pin_target $lane_count $write_arrival $write_count $read_arrival $read_target $read_count]
+  set lane_count [expr {max(0, $lane_count + round(($lane_pin_target - $lane_arrival) / $delay_step))}]
+  set write_count [expr {max(0, $write_count + round(($register_insertion - $write_arrival) / $delay_step))}]
+  set read_count [expr {max(0, $read_count + round(($read_target - $read_arrival) / $delay_step))}]
+  dict for {lane groups} $column_groups {
+    set means {}
+    dict for {name group} $groups {
+      lassign $group cell pin sinks
+      if {[llength $sinks]} {
+        dict set means $name [mean_arrival $sinks]
+      }
+    }
+    if {![dict size $means]} continue
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
+    puts [format "  column %d: %d groups, spread of their means %.1f" $lane [dict size $means] $spread]
+    dict for {name mean} $means {
+      set count [expr {[dict exists $group_count $name] ? [dict get $group_count $name] : 0}]
+      dict set group_count $name [expr {max(0, $count + round(($latest - $mean) / $delay_step))}]
+    }
+  }
+  dict for {lane pins} $column_pins {
+    set arrival [mean_arrival $pins]
+    set count [expr {[dict exists $column_count $lane] ? [dict get $column_count $lane] : 0}]
+    puts [format "  column %d: %d sinks, mean %.1f, chain %d" $lane [llength $pins] $arrival $count]
+    dict set column_count $lane [expr {max(0, $count + round(($register_insertion - $arrival) / $delay_step))}]
+  }
+  if {$round == 3} break
+  dict for {lane inst} $clock_lanes {
+    set_delay_chain clk_lane_delay_$lane [find_cell clk_lane_$lane] $lane_count
+    set_delay_chain clk_sram_write_delay_$lane [find_cell clk_sram_write_$lane] $write_count
+    set_delay_chain ch_clk_sram_read_delay_$lane [find_cell ch_clk_sram_read_$lane] $read_count
+    set_delay_chain clk_column_delay_$lane [find_cell clk_column_$lane] [dict get $column_count $lane]
+  }
+  dict for {lane groups} $column_groups {
+    dict for {name group} $groups {
+      if {[dict exists $group_count $name]} {
+        lassign $group cell pin sinks
+        set_delay_chain $name $cell [dict get $group_count $name] $pin
+      }
+    }
+  }
+}

@@ -1,0 +1,54 @@
+# ple_top settings of the stages after placement. The planned trunk and
+# branches are built ahead of the tree builder (clock_trunk.tcl), which then
+# grows only the register trees below the column roots and the top's own
+# clock gates, and the cfg_clk tree. The delay chains get their lengths once
+# those trees stand (clock_balance.tcl).
+
+# Estimates for the tree's wires on M5; the trunk runs on M6 and M7, whose
+# resistance is lower, so its estimate is on the slow side
+set clock_wire_layer M5
+
+# Buffers of the register trees and their roots
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_tree_options {}
+
+# Repair margins in ps
+set setup_margin 5
+set hold_margin 10
+
+# Global routing: tracks kept free for the detailed router on each layer.
+# The platform's flat 25% left 2,380 edges overflowing on M4 and M6 at the
+# north edge, where the 256 ingress bits turn towards the skid, while no
+# layer was more than 15% used, so the layers above M3 keep less.
+set routing_adjustment {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+
+# The builder gets the column nets, the nets behind the top's clock gates
+# and cfg_clk, as one string, since it splits its list at spaces. The
+# trunk, the taps and the branches are left as built.
+proc before_clock_tree {} {
+  uplevel #0 {
+    source $flow_dir/$level/clock_trunk.tcl
+    detailed_placement
+    set tree_nets $register_nets
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] && $inst ni [dict values $gates]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+      }
+    }
+    lappend tree_nets [[[$block findBTerm cfg_clk] getNet] getName]
+    set clock_tree_options [list -clk_nets [join $tree_nets " "] -sink_clustering_size 20 \
+      -sink_clustering_max_diameter 40 -apply_ndr none -dont_use_dummy_load]
+  }
+}
+
+proc after_clock_tree {} {
+  uplevel #0 {
+    detailed_placement
+    read_built_constraints
+    source $flow_dir/$level/clock_balance.tcl
+    detailed_placement
+    estimate_parasitics -placement
+    write_clock_report $reports/cts_trunk.txt
+  }
+}
