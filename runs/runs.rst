@@ -53,3 +53,25 @@ built. Area is the standard-cell area in um2, macros excluded.
      - not routed
      - 8,057
      - p1_first_placement.rst
+   * - R1
+     - 9828327
+     - ple_lane
+     - GDS
+     - -14.9
+     - -28.4
+     - -36.7
+     - 0
+     - 2 (router's count after detailed route)
+     - 4,803
+     - r1_lane_routed.rst
+   * - T1
+     - 9828327 (trial of its scripts)
+     - ple_top
+     - clock tree
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - t1_top_clock_trunk.rst
