@@ -65,13 +65,13 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 4,803
      - r1_lane_routed.rst
    * - T1
-     - 9828327 (trial of its scripts)
+     - 9828327
      - ple_top
-     - clock tree
-     - 
-     - 
-     - 
-     - not routed
+     - global route
+     - -64.1
+     - -105
+     - -25.9
+     - 0
      - not routed
      - 
      - t1_top_clock_trunk.rst
