@@ -15,4 +15,4 @@ check_constraints final
 report_clock_tree final $corners
 report_corner_timing final $corners
 report_vt_share final
-report_cell_usage > $reports/final_cells.txt
+tee -file $reports/final_cells.txt -quiet {report_cell_usage}

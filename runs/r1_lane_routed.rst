@@ -66,3 +66,27 @@ Next
 * A tighter clk_core tree (skew under 100 ps), and a pin plan for
   ``sram_rdata`` that spreads the pins along the north edge, to shorten
   detailed routing.
+
+Sign-off checks run so far
+--------------------------
+
+Partial ``signoff run --only`` runs of the lane, with a configuration that
+points ``files.odb`` at the globally routed database (stage 5_3_grt) of this
+pass; the RTL and netlists are those of R1. Each passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Items
+   * - lock, design, bench (lane tested where it stands), coverage, mutants
+     - 2, 14, 16, 3, 2
+   * - equiv, rtl
+     - 5, 6
+   * - gatesim
+     - 24
+   * - placement, size, structure, grid, crossings
+     - 4, 2, 6, 7, 8 (macros N/A: the lane holds none)
+
+Timing, electrical, routing, antenna, power, IR drop, DRC and LVS have not been
+run by sign-off on the lane yet, and no whole run exists.
