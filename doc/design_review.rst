@@ -106,7 +106,9 @@ Review of the plan
      - The lane is planned at about 76 x 84 um, the lane pitch at about 86 um and
        the top at about 730 x 180 um, all to be set again from the first
        synthesis.
-     - first synthesis and placement of both levels, with utilization measured
+     - run P1, the first synthesis and placement of both levels: the lane came
+       out at 87.7 x 96.1 um (52.7% placed), the pitch at 97.9 um and the top
+       at 823.8 x 199.8 um
    * - 9
      - A tag carries die, codeword, word, rate and keep edges but no length, so
        the drain can't tell a 67-word sector from a 515-word one and tags the
@@ -136,16 +138,19 @@ until the named runs confirm them.
    * - Regional gate enable, setup slack at SS (derived in the specification,
        section "Clock plan")
      - about 360 ps
-     - clock tree and routed timing of the top, clock report at SS
+     - run T1 at global route: 389 to 420 ps (an estimate until the top is
+       routed)
    * - Regional gate enable, hold slack at FF
      - about 190 ps
-     - routed timing of the top, clock report at FF
+     - run T1 at global route: 181 to 205 ps (an estimate until the top is
+       routed)
    * - SRAM write path, hold repair
      - about one hold buffer per SRAM input
      - placement, clock tree and hold repair of the top
    * - Running-offset loop of the layout unit at SS
      - about 490 ps
-     - first synthesis of the lane
+     - run P1: the loop is the lane's worst path, 22 gates and 751 ps of
+       arrival after placement, with +28.3 ps of slack
    * - 64-bit CRC update of the aligner at SS
      - about 450 ps
      - first synthesis of the lane
