@@ -258,7 +258,10 @@ foreach index [lsort -integer [dict keys $chain_report]] {
     }
   }
 
+  # Names without brackets, which a SPEF reader takes for a bus
   buffer_input_port $scan_in BUFx4_ASAP7_75t_L
+  [$block findInst "${scan_in}_port_buffer"] rename "scan_in_${index}_port_buffer"
+  [$block findNet "${scan_in}_buffered"] rename "scan_in_${index}_buffered"
 
   puts $channel "CHAIN $index $port $scan_in $scan_out [llength $flops]"
   foreach inst $flops {

@@ -9,6 +9,17 @@ set block [ord::get_db_block]
 # level's top layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# The tree builder gives its root nets double spacing, which a clock pin
+# at the edge can't keep from the next pin (ch_clk beside rst_ch_n,
+# clk_core beside rst_core_n), so the router left one marker there after
+# all its passes. Nets that reach a port keep default rules.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [llength [$net getBTerms]]} {
+    puts "default rules for [$net getName]"
+    $net setNonDefaultRule NULL
+  }
+}
+
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $level_dir/logs/route_maze.log \
   -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 

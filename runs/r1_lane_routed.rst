@@ -90,3 +90,21 @@ pass; the RTL and netlists are those of R1. Each passed:
 
 Timing, electrical, routing, antenna, power, IR drop, DRC and LVS have not been
 run by sign-off on the lane yet, and no whole run exists.
+
+Whole sign-off run
+------------------
+
+A whole ``signoff run signoff/ple_lane.toml`` on this pass (about 11 minutes)
+gave SIGNOFF FAIL. Its netlist was synthesized before the ``ple_sync``
+rewrite of run B1. 22 checks passed, among them crossings, clocks, electrical,
+sdc, constrained, exceptions, routing, drc and lvs. These failed, each with its
+row in ``signoff/pending``: parasitics (18 of 27,311 nets unannotated, because
+the scan input buffers were named after their port, ``scan_in[8]_buffered``,
+which the SPEF reader takes for a bus bit), power and ir (stopped on the same
+names), slack (hold -37.0 ps at SS on 7 scan-input endpoints, setup -14.9 ps at
+SS on 4 head-register endpoints) and record (no row yet). The stitching stage
+now names the buffers ``scan_in_8_*``; the route stage takes the tree's
+double-spacing rule off the clock port nets, which had left one router marker;
+setup is repaired with a 25 ps margin (+23.0 ps at global route in a rebuild
+that was still routing when this was written). None of these fixes has been
+through sign-off yet.

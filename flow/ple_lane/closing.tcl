@@ -9,9 +9,11 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_tree_options {-dont_use_dummy_load}
 
-# Repair margins in ps. Hold keeps 5 ps more than the block needs, since
-# flat timing at the top reads hold inside the lane 4 to 6 ps worse.
-set setup_margin 5
+# Repair margins in ps. Setup on the extracted lane read 21 ps worse than
+# on the global routes, so setup is repaired with 25 ps to spare. Hold
+# keeps 5 ps more than the block needs, since flat timing at the top reads
+# hold inside the lane 4 to 6 ps worse.
+set setup_margin 25
 set hold_margin 5
 
 # Global routing: tracks kept free for the detailed router on each layer.
