@@ -1,7 +1,8 @@
 # Views of the lane for the top: abstract LEF and a Liberty timing model,
 # one corner a session so that each view keeps its own delays. The views
 # come from the final lane on its extracted parasitics (VIEW_STAGE 6_final,
-# the default) or from the placed lane with ideal clocks (5_place).
+# the default), from the globally routed lane on its route estimates
+# (5_3_grt), or from the placed lane with ideal clocks (5_place).
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level/settings.tcl
 
@@ -15,6 +16,11 @@ set block [ord::get_db_block]
 # Parasitics first, so that the port budgets count from the tree's arrival
 if {$stage eq "6_final"} {
   read_spef $level_dir/6_final.spef
+  set ::clock_tree_built 1
+} elseif {$stage eq "5_3_grt"} {
+  set_wire_parasitics
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  estimate_parasitics -global_routing
   set ::clock_tree_built 1
 } else {
   set_wire_parasitics

@@ -96,7 +96,9 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {$round == 3} break
   dict for {lane inst} $clock_lanes {
-    set_delay_chain clk_lane_delay_$lane [find_cell clk_lane_$lane] $lane_count
+    lassign [um_point [find_cell clk_sram_write_$lane]] x
+    set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $halo_y + 1.0}]
+    set_delay_chain clk_lane_delay_$lane $inst $lane_count clk_core [list $x $y]
     set_delay_chain clk_sram_write_delay_$lane [find_cell clk_sram_write_$lane] $write_count
     set_delay_chain ch_clk_sram_read_delay_$lane [find_cell ch_clk_sram_read_$lane] $read_count
     set_delay_chain clk_column_delay_$lane [find_cell clk_column_$lane] [dict get $column_count $lane]

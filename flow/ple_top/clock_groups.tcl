@@ -86,21 +86,25 @@ proc driver_sinks {name} {
   return [clock_sinks [[[find_cell $name] findITerm Y] getNet]]
 }
 
-# The clock gate ahead of a buffer, through the buffers between them
-proc upstream_gate {inst} {
-  while {[string match BUF* [[$inst getMaster] getName]]} {
+# The clock gate ahead of a cell's clock pin, through the buffers between
+proc upstream_gate {inst {pin A}} {
+  set start [$inst getName]
+  while {1} {
     set driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
     if {$driver eq ""} {
-      error "no clock gate ahead of [$inst getName]"
+      error "no clock gate ahead of $start"
     }
     set inst $driver
+    set pin A
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
   }
-  return $inst
 }
 
 # Groups: lanes, their regional gates, the branch drivers and the sinks
@@ -120,7 +124,7 @@ set channel_pins {}
 set write_pins {}
 set read_pins {}
 dict for {lane inst} $clock_lanes {
-  dict set regional_gates $lane [upstream_gate [find_cell clk_lane_$lane]]
+  dict set regional_gates $lane [upstream_gate $inst clk_core]
   dict set column_pins $lane [driver_sinks clk_column_$lane]
   dict set lane_write_pins $lane [driver_sinks clk_sram_write_$lane]
   dict set lane_read_pins $lane [driver_sinks ch_clk_sram_read_$lane]

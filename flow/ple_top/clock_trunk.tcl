@@ -21,7 +21,6 @@ set branch_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 # The lane's clock pin carries the whole unbuffered clock net in a view of
 # a lane without a tree, so its driver is the largest buffer
-set lane_buffer BUFx24_ASAP7_75t_L
 set port_buffer BUFx16f_ASAP7_75t_L
 set gate_cell ICGx3_ASAP7_75t_L
 
@@ -75,7 +74,7 @@ proc move_loads {iterms net} {
 
 # A chain of count delay buffers in front of a clock cell's input pin, next
 # to the cell. An earlier chain of the same name is taken out first.
-proc set_delay_chain {name cell count {pin A}} {
+proc set_delay_chain {name cell count {pin A} {location {}}} {
   set input [$cell findITerm $pin]
   set first [$::block findInst ${name}_0]
   if {$first ne "NULL"} {
@@ -89,7 +88,7 @@ proc set_delay_chain {name cell count {pin A}} {
     }
     $input connect $source
   }
-  lassign [um_point $cell] x y
+  lassign [expr {[llength $location] ? $location : [um_point $cell]}] x y
   set net [$input getNet]
   for {set index 0} {$index < $count} {incr index} {
     set net [clock_buffer ${name}_$index $::delay_buffer [expr {$x - 1.0 - 0.6 * $index}] $y $net]
@@ -251,11 +250,11 @@ dict for {lane gate} $gates {
   }
 }
 
-# Behind each gate: the lane's pin driver at the lane's north edge and the
-# SRAM write clock driver at the top of the SRAM band, in the gap between
-# the lane's two SRAM pairs
-set lane_top [ord::dbu_to_microns [[[dict get $lanes 0] getBBox] yMax]]
-set lane_drivers {}
+# Behind each gate: the SRAM write clock driver at the top of the SRAM
+# band, in the gap between the lane's two SRAM pairs. The gate drives the
+# lane's clock pin itself. A driver at the lane's edge put the lane pins at
+# 316 to 332 ps in run T1, and the lane's own tree then took its flops past
+# 595 ps.
 set write_drivers {}
 dict for {lane gate} $gates {
   set x [dict get $tap_x $lane]
@@ -270,9 +269,9 @@ dict for {lane gate} $gates {
   if {[llength $write_pins] != 4} {
     error "[$gate getName] drives [llength $write_pins] SRAM write clocks, planned 4"
   }
-  set net [clock_buffer clk_lane_$lane $lane_buffer $x [expr {$lane_top + $halo_y + 1.0}] $gated]
-  move_loads [list $lane_pin] $net
-  dict set lane_drivers $lane [$block findInst clk_lane_$lane]
+  if {[$lane_pin getNet] ne $gated} {
+    error "[$gate getName] does not drive the clk_core pin of lane $lane"
+  }
   set net [clock_buffer clk_sram_write_$lane $branch_buffer $x [expr {$tap_y - 4.0}] $gated]
   move_loads $write_pins $net
   dict set write_drivers $lane [$block findInst clk_sram_write_$lane]
@@ -308,7 +307,11 @@ if {[llength [$core_port_net getITerms]] != 1} {
 }
 
 # Channel clocks: a buffer at the pin for the lane's ch_clk pin, and a
-# read clock driver in the SRAM band, whose net crosses the lane on M7
+# read clock driver in the SRAM band. Global routing took the branch round
+# the lane on M2 and M3 rather than over it on M7 (run T1: 39 fF of wire,
+# 435 to 515 ps of slew at the fast corner, read clocks 100 ps late there),
+# so the branch runs up the channel west of the lane through three
+# repeaters.
 set read_drivers {}
 dict for {lane inst} $lanes {
   set bterm [$block findBTerm "ch_clk\[$lane\]"]
@@ -326,7 +329,15 @@ dict for {lane inst} $lanes {
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set net [clock_buffer ch_clk_port_$lane $port_buffer $x [expr {$core_y0 + 1.5}] $port_net]
   move_loads [list [$inst findITerm ch_clk]] $net
-  set read [clock_buffer ch_clk_sram_read_$lane $branch_buffer [dict get $tap_x $lane] [expr {$tap_y - 8.0}] $net]
+  set lane_box [$inst getBBox]
+  set channel_x [expr {[ord::dbu_to_microns [$lane_box xMin]] - $halo_x - 2.0}]
+  set lane_y0 [ord::dbu_to_microns [$lane_box yMin]]
+  set lane_height [ord::dbu_to_microns [$lane_box getDY]]
+  set branch $net
+  foreach {index fraction} {0 0.0 1 0.5 2 1.0} {
+    set branch [clock_buffer ch_clk_repeat_${lane}_$index $branch_buffer $channel_x [expr {$lane_y0 + $fraction * $lane_height}] $branch]
+  }
+  set read [clock_buffer ch_clk_sram_read_$lane $branch_buffer [dict get $tap_x $lane] [expr {$tap_y - 8.0}] $branch]
   move_loads $read_pins $read
   dict set read_drivers $lane [$block findInst ch_clk_sram_read_$lane]
 }

@@ -48,6 +48,15 @@ proc after_clock_tree {} {
     read_built_constraints
     source $flow_dir/$level/clock_balance.tcl
     detailed_placement
+
+    # The trunk moved the regional gates and their enable flops to the taps,
+    # away from the scan enable's buffers, and the case analysis on scan_en
+    # hid its slew from repair (run T1: 1,036 ps at a gate's test enable)
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
     estimate_parasitics -placement
     write_clock_report $reports/cts_trunk.txt
   }
