@@ -87,9 +87,14 @@ $(1)-route: $(1)-grt
 	$(RUN) $(2) 5_4_route "flow/5_4_route.tcl $(COMMON) flow/$(1)/settings.tcl $(5) $(2)/5_3_grt.odb" "$(2)/5_4_route.odb" \
 	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_4_route.tcl
 
+# Timing ECO on the extracted routed database
+$(1)-eco: $(1)-route
+	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(5) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
+
 # Filler, final database, DEF, netlist and SPEF, then timing on the SPEF
-$(1)-final: $(1)-route
-	$(RUN) $(2) 6_final "flow/6_final.tcl $(COMMON) $(TIMING) flow/$(1)/settings.tcl $(5) $(2)/5_4_route.odb" "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" \
+$(1)-final: $(1)-eco
+	$(RUN) $(2) 6_final "flow/6_final.tcl $(COMMON) $(TIMING) flow/$(1)/settings.tcl $(5) $(2)/5_5_eco.odb" "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" \
 	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/6_final.tcl
 
 $(1)-report: $(1)-final
@@ -128,12 +133,13 @@ $(eval $(call level_stages,ple_lane,$(LANE_DIR),$(LANE_RTL),,))
 $(eval $(call level_stages,ple_top,$(TOP_DIR),$(TOP_RTL),ple_lane,$(LANE_VIEW_FILES)))
 
 # The lane's abstract and timing views for the top, one corner a session,
-# from the final lane (LANE_VIEW_STAGE=5_place gives views of the placed
-# lane, with ideal clocks)
+# from the final lane (LANE_VIEW_STAGE=5_3_grt gives views of the globally
+# routed lane, 5_place of the placed lane with ideal clocks)
 LANE_VIEW_STAGE ?= 6_final
 LANE_VIEW_INPUTS := $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_DIR)/6_final.spef)
+LANE_VIEW_TARGET := $(or $(word 2,$(subst :, ,$(filter $(LANE_VIEW_STAGE):%,6_final:final 5_3_grt:grt 5_place:place))),$(error LANE_VIEW_STAGE $(LANE_VIEW_STAGE) has no views))
 .PHONY: ple_lane-views
-ple_lane-views: ple_lane-$(if $(filter 6_final,$(LANE_VIEW_STAGE)),final,place)
+ple_lane-views: ple_lane-$(LANE_VIEW_TARGET)
 	$(RUN) $(LANE_DIR) 6_views_SS "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_VIEW_INPUTS)" \
 	  "$(LANE_VIEWS)/ple_lane.lef $(LANE_VIEWS)/ple_lane_SS.lib" \
 	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=SS VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
@@ -147,7 +153,7 @@ ple_lane-views: ple_lane-$(if $(filter 6_final,$(LANE_VIEW_STAGE)),final,place)
 # The lane's stages run on six threads whoever starts them, so that their
 # stamps hold
 LANE_THREADS := 6
-LANE_TARGETS := $(foreach stage,synth scan floorplan pdn place stitch cts grt route final report gds handoff check views,ple_lane-$(stage))
+LANE_TARGETS := $(foreach stage,synth scan floorplan pdn place stitch cts grt route eco final report gds handoff check views,ple_lane-$(stage))
 $(LANE_TARGETS): override NUM_THREADS := $(LANE_THREADS)
 $(LANE_TARGETS): override STAGE_SETTINGS := threads=$(LANE_THREADS)
 
@@ -170,7 +176,7 @@ ple_top-clock-report: ple_top-final
 ple_top-gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64
 ple_top-gds: export GDS_EXTRA_FILES := $(LANE_DIR)/6_final.gds
 
-.PHONY: $(foreach level,ple_lane ple_top,$(foreach stage,synth scan floorplan pdn place stitch cts grt route final report gds handoff check,$(level)-$(stage)) clean-$(level))
+.PHONY: $(foreach level,ple_lane ple_top,$(foreach stage,synth scan floorplan pdn place stitch cts grt route eco final report gds handoff check,$(level)-$(stage)) clean-$(level))
 
 # continuous integration
 include ci.mk

@@ -5,7 +5,7 @@ source $flow_dir/timing.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/$level/settings.tcl
 
-read_checkpoint 5_4_route SS
+read_checkpoint 5_5_eco SS
 set block [ord::get_db_block]
 
 # Fill without decap cells, whose metal can break spacing to the routed

@@ -1,0 +1,112 @@
+# Timing ECO on the routed database: slew, setup and hold repair on the
+# extracted parasitics, the changed nets routed again, and the new misses
+# reported. The stage runs whatever the slack, so that a clean block passes
+# through unchanged.
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing.tcl
+source $flow_dir/reports.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/closing.tcl
+
+set corners {SS FF}
+read_checkpoint_corners 5_4_route $corners
+set block [ord::get_db_block]
+read_built_constraints
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_flow_dont_use
+
+# Extracted parasitics, one SPEF for both corners as in the final stage
+proc read_extracted {name} {
+  global platform level_dir corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $level_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $level_dir/$name.spef
+  }
+}
+# Global routes for the repair's estimates of the nets it changes; every
+# other net keeps its extracted parasitics
+pin_access
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+read_extracted 5_5_eco_before
+report_corner_timing eco_before_repair $corners
+
+# Pins of every net before the repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair with the scan enable free, so that shift paths and its own slew
+# are repaired too
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_flow_dont_use 1
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_flow_dont_use
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Nets whose pins changed or moved lose their wires
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set moved [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $moved $name] || ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+set markers 0
+foreach marker [[$block findMarkerCategory DRC] getAllMarkers] {
+  incr markers
+}
+set channel [open $reports/eco_summary.txt w]
+puts $channel "nets routed again: $rerouted"
+puts $channel "router markers: $markers"
+close $channel
+puts "router markers: $markers"
+
+global_connect
+check_supplies $block $reports/eco_supplies.txt
+write_db $level_dir/5_5_eco.odb
+
+read_extracted 5_5_eco_after
+report_corner_timing eco $corners
