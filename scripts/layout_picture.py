@@ -1,4 +1,5 @@
-# usage: openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png [WIDTH_PIXELS]
+# usage: openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png [WIDTH_PIXELS] [trunk]
+import re
 import struct
 import sys
 import zlib
@@ -10,6 +11,7 @@ database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 width_pixels = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
+trunk = len(sys.argv) > 4 and sys.argv[4] == "trunk"
 
 die = block.getDieArea()
 scale = width_pixels / die.dx()
@@ -66,6 +68,53 @@ for kind in order:
         paint(instance.getBBox(), colours[kind])
         if kind in ("sram", "block"):
             paint(instance.getBBox(), (40, 40, 40), frame=True)
+
+# Planned clock trunk: a line from each trunk cell to each of its loads, over
+# a faded placement
+TRUNK_CELL = re.compile(r"^(clk_trunk_|clk_sram_write_|clk_lane_delay_|ch_clk_port_|ch_clk_repeat_|ch_clk_sram_read_)|u_lane_gate\.u_gate\.u_icg$")
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def line(start, end, colour):
+    steps = int(max(abs(end[0] - start[0]), abs(end[1] - start[1])) * scale) + 2
+    for x, y in zip(numpy.linspace(start[0], end[0], steps), numpy.linspace(start[1], end[1], steps)):
+        column = min(width_pixels - 2, max(0, int((x - die.xMin()) * scale)))
+        row = min(height_pixels - 2, max(0, int((die.yMax() - y) * scale)))
+        picture[row:row + 2, column:column + 2] = colour
+
+
+if trunk:
+    picture[:] = 255 - (255 - picture) // 3
+    drawn = 0
+    for instance in block.getInsts():
+        if not TRUNK_CELL.search(instance.getName()):
+            continue
+        source = centre(instance.getBBox())
+        colour = (30, 60, 200) if instance.getName().startswith("ch_clk") else (210, 20, 20)
+        for iterm in instance.getITerms():
+            if not iterm.isOutputSignal() or iterm.getNet() is None:
+                continue
+            for load in iterm.getNet().getITerms():
+                if load.isOutputSignal():
+                    continue
+                box = load.getInst().getBBox() if not load.getInst().getMaster().isBlock() else load.getBBox()
+                line(source, centre(box), colour)
+        paint(instance.getBBox(), (0, 0, 0))
+        drawn += 1
+    if drawn == 0:
+        print("no trunk cells in the database")
+        sys.exit(1)
+    for name in ("clk_core",) + tuple(f"ch_clk[{lane}]" for lane in range(8)):
+        term = block.findBTerm(name)
+        if term is None:
+            continue
+        for pin in term.getBPins():
+            for load in term.getNet().getITerms():
+                if not load.isOutputSignal():
+                    line(centre(pin.getBoxes()[0]), centre(load.getInst().getBBox()), (30, 60, 200) if name.startswith("ch") else (210, 20, 20))
 
 # pins as dark marks on the die edge
 for term in block.getBTerms():
