@@ -28,13 +28,34 @@ proc read_extracted {name} {
     read_spef -corner $corner $level_dir/$name.spef
   }
 }
+read_extracted 5_5_eco_before
+report_corner_timing eco_before_repair $corners
+
+# A block without misses, shift mode included, goes through unchanged: an
+# ECO's detailed routing takes as long as the first pass (run R1's lane: 43
+# minutes on three threads for the first iteration)
+unset_case_analysis [get_ports scan_en]
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
+set_case_analysis 0 [get_ports scan_en]
+if {!$misses} {
+  puts "ECO: no misses, database unchanged"
+  set channel [open $reports/eco_summary.txt w]
+  puts $channel "no misses, database unchanged"
+  close $channel
+  write_db $level_dir/5_5_eco.odb
+  report_corner_timing eco $corners
+  exit
+}
+
 # Global routes for the repair's estimates of the nets it changes; every
 # other net keeps its extracted parasitics
 pin_access
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
-read_extracted 5_5_eco_before
-report_corner_timing eco_before_repair $corners
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/5_5_eco_before.spef
+}
 
 # Pins of every net before the repair
 proc net_pins {net} {
