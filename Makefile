@@ -172,6 +172,11 @@ ple_top-clock-report: ple_top-final
 	  "$(TOP_DIR)/reports/clock_report.txt" \
 	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/clock_report.tcl
 
+# The top's ECO repairs nothing: after its repair, detailed routing found
+# 1.2 million violations in its first iteration (run T2)
+ple_top-eco: export ECO_REPAIR := 0
+ple_top-eco: private STAGE_SETTINGS += eco_repair=0
+
 # The top's GDS holds the lanes' layout, and the SRAMs have none
 ple_top-gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64
 ple_top-gds: export GDS_EXTRA_FILES := $(LANE_DIR)/6_final.gds

@@ -38,11 +38,14 @@ unset_case_analysis [get_ports scan_en]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
   ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
 set_case_analysis 0 [get_ports scan_en]
-if {!$misses} {
-  puts "ECO: no misses, database unchanged"
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+if {!$misses || !$repair} {
+  set summary [expr {$misses ? "$misses kinds of miss left, repair switched off, database unchanged" : "no misses, database unchanged"}]
+  puts "ECO: $summary"
   set channel [open $reports/eco_summary.txt w]
-  puts $channel "no misses, database unchanged"
+  puts $channel $summary
   close $channel
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
   write_db $level_dir/5_5_eco.odb
   report_corner_timing eco $corners
   exit
