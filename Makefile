@@ -90,7 +90,7 @@ $(1)-route: $(1)-grt
 # Timing ECO on the extracted routed database
 $(1)-eco: $(1)-route
 	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(5) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
-	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
+	  env LEVEL=$(1) LEVEL_DIR=$(2) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
 
 # Filler, final database, DEF, netlist and SPEF, then timing on the SPEF
 $(1)-final: $(1)-eco
@@ -172,10 +172,10 @@ ple_top-clock-report: ple_top-final
 	  "$(TOP_DIR)/reports/clock_report.txt" \
 	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/clock_report.tcl
 
-# The top's ECO repairs nothing: after its repair, detailed routing found
-# 1.2 million violations in its first iteration (run T2)
-ple_top-eco: export ECO_REPAIR := 0
-ple_top-eco: private STAGE_SETTINGS += eco_repair=0
+# The ECO repairs nothing for now: after its repair, detailed routing found
+# 1.2 million violations in its first iteration at the top and 420,000 in
+# the lane (runs T2 and R2), so each level's misses are reported instead
+ECO_REPAIR ?= 0
 
 # The top's GDS holds the lanes' layout, and the SRAMs have none
 ple_top-gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64

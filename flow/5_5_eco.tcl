@@ -48,7 +48,7 @@ if {!$misses || !$repair} {
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
   write_db $level_dir/5_5_eco.odb
   report_corner_timing eco $corners
-  exit
+  return
 }
 
 # Global routes for the repair's estimates of the nets it changes; every

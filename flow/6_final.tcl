@@ -19,6 +19,15 @@ global_connect
 check_supplies $block $reports/final_supplies.txt
 check_placement -verbose -report_file_name $reports/final_check.txt
 
+# A net named after an instance is read back from the SPEF as a pin of that
+# instance, which left the clock trunk's nets unannotated (run T2), so such
+# nets take a suffix
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Written before extraction, which drops the router's patches
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def
