@@ -28,6 +28,15 @@ proc read_extracted {name} {
     read_spef -corner $corner $level_dir/$name.spef
   }
 }
+# A net named after an instance is read back from a SPEF as a pin of that
+# instance (the top's clock trunk nets, run T2), so such nets take a suffix
+# here and in the final stage
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 read_extracted 5_5_eco_before
 report_corner_timing eco_before_repair $corners
 
@@ -40,97 +49,101 @@ set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 set_case_analysis 0 [get_ports scan_en]
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {!$misses || !$repair} {
-  set summary [expr {$misses ? "$misses kinds of miss left, repair switched off, database unchanged" : "no misses, database unchanged"}]
+  set summary [expr {$misses ? "$misses slew, capacitance or slack misses left, repair switched off, database unchanged" : "no misses, database unchanged"}]
   puts "ECO: $summary"
   set channel [open $reports/eco_summary.txt w]
   puts $channel $summary
   close $channel
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
-  write_db $level_dir/5_5_eco.odb
   report_corner_timing eco $corners
-  return
-}
 
-# Global routes for the repair's estimates of the nets it changes; every
-# other net keeps its extracted parasitics
-pin_access
-global_route -congestion_iterations 100
-estimate_parasitics -global_routing
-foreach corner $corners {
-  read_spef -corner $corner $level_dir/5_5_eco_before.spef
-}
+  # A copy of the routed database, since extraction dropped the router's
+  # patches from the one in this session (run R2: 7,690 M2 minimum-area
+  # misses at sign-off)
+  file copy -force $level_dir/5_4_route.odb $level_dir/5_5_eco.odb
+} else {
 
-# Pins of every net before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  # Global routes for the repair's estimates of the nets it changes; every
+  # other net keeps its extracted parasitics
+  pin_access
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    read_spef -corner $corner $level_dir/5_5_eco_before.spef
   }
-  return [lsort $pins]
-}
-set before {}
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
 
-# Repair with the scan enable free, so that shift paths and its own slew
-# are repaired too
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_flow_dont_use 1
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_flow_dont_use
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+  # Pins of every net before the repair
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+  }
+  set before {}
+  foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
+  }
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
 
-# Nets whose pins changed or moved lose their wires
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set moved [[$iterm getNet] getName] 1
+  # Repair with the scan enable free, so that shift paths and its own slew
+  # are repaired too
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_flow_dont_use 1
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  set_flow_dont_use
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+
+  # Nets whose pins changed or moved lose their wires
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set moved [[$iterm getNet] getName] 1
+        }
       }
     }
   }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $moved $name] || ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $moved $name] || ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
     }
-    incr rerouted
   }
+  puts "ECO: $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $reports/eco_antennas.txt
+  set markers 0
+  foreach marker [[$block findMarkerCategory DRC] getAllMarkers] {
+    incr markers
+  }
+  set channel [open $reports/eco_summary.txt w]
+  puts $channel "nets routed again: $rerouted"
+  puts $channel "router markers: $markers"
+  close $channel
+  puts "router markers: $markers"
+
+  global_connect
+  check_supplies $block $reports/eco_supplies.txt
+  write_db $level_dir/5_5_eco.odb
+
+  read_extracted 5_5_eco_after
+  report_corner_timing eco $corners
 }
-puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
-set markers 0
-foreach marker [[$block findMarkerCategory DRC] getAllMarkers] {
-  incr markers
-}
-set channel [open $reports/eco_summary.txt w]
-puts $channel "nets routed again: $rerouted"
-puts $channel "router markers: $markers"
-close $channel
-puts "router markers: $markers"
-
-global_connect
-check_supplies $block $reports/eco_supplies.txt
-write_db $level_dir/5_5_eco.odb
-
-read_extracted 5_5_eco_after
-report_corner_timing eco $corners
