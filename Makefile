@@ -90,7 +90,7 @@ $(1)-route: $(1)-grt
 # Timing ECO on the extracted routed database
 $(1)-eco: $(1)-route
 	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(5) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
-	  env LEVEL=$(1) LEVEL_DIR=$(2) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
+	  env LEVEL=$(1) LEVEL_DIR=$(2) ECO_REPAIR=$$(ECO_REPAIR) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
 
 # Filler, final database, DEF, netlist and SPEF, then timing on the SPEF
 $(1)-final: $(1)-eco
@@ -185,3 +185,4 @@ ple_top-gds: export GDS_EXTRA_FILES := $(LANE_DIR)/6_final.gds
 
 # continuous integration
 include ci.mk
+include flow/signoff.mk

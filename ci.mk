@@ -1,6 +1,7 @@
 # Continuous integration: the test command is `make ci`.
 # The flow runs through placement of both levels; sign-off runs the RTL checks,
-# the bench with its mutants, and the early checks on the placed databases.
+# the bench with its mutants and its coverage, and the early checks on the
+# placed databases.
 
 CI_OUT := $(BUILD)/ci
 
@@ -14,7 +15,7 @@ ci-model:
 
 ci-function:
 	signoff run signoff/ple_lane.toml --only lock,design --out $(CI_OUT)/lane_function
-	signoff run signoff/ple_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/ple_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
 
 # The top is placed on views of the placed lane, so that CI does not route the lane
 ci-flow:

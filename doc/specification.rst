@@ -858,3 +858,13 @@ The runs must catch 26 of 30 mutants drawn over all modules and 14 of 20 drawn
 in control logic (state machines, counters, enables, resets and one-bit
 outputs), and reach 90% of the RTL's lines and branches. A surviving mutant is
 answered with a better test.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that carries this section. The first full
+pass of both levels (runs R2 and T2) asked for no RTL change: its misses are
+in the clock tree, the placement and the routing, and are closed in the flow.
+After the freeze an RTL change needs a reason from a report, a review finding or
+a failing test, and the commit that makes it names that reason. Coverage is part
+of continuous integration from the freeze on.

@@ -75,3 +75,36 @@ built. Area is the standard-cell area in um2, macros excluded.
      - not routed
      - 
      - t1_top_clock_trunk.rst
+   * - X1, X2
+     - a2ee5c0
+     - ple_lane
+     - global route (X1); clock tree (X2)
+     - +23.0
+     - 0
+     - +11.8
+     - 17 (X1)
+     - not routed
+     -
+     - r2_lane_routed.rst
+   * - R2
+     - a2ee5c0 to 81259db
+     - ple_lane
+     - GDS, whole sign-off (FAIL)
+     - +28.1
+     - 0
+     - -1.4 (FF)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - 4,709
+     - r2_lane_routed.rst
+   * - T2
+     - f24a4a7 to 41101ab
+     - ple_top
+     - GDS, whole sign-off
+     - -11.8
+     - -20.0
+     - -8.8 (FF)
+     - 0
+     - 0 (sign-off drc passes)
+     - 8,139
+     - t2_top_routed.rst
