@@ -83,9 +83,14 @@ renamed now.
 Sign-off
 --------
 
-The whole ``signoff run signoff/ple_top.toml`` (patience 6) was still running
-when this was written; the checks reported so far are in the README. DRC, LVS,
-parasitics, power and the macro checks passed; structure (22 unread register
-data bits), crossings (unlisted reset crossings), electrical (the scan enable
-at lane 0's gate), and slack (setup -25.4 ps at SS, hold -11.5 ps at FF on
-scan inputs) failed, each with its row in ``signoff/pending``.
+The whole ``signoff run signoff/ple_top.toml --record`` (patience 6, 1 h 44
+min) gave SIGNOFF FAIL with 24 checks passing, among them drc, lvs, routing,
+macros, parasitics, power (224 mW, an estimate) and ir (1.87% against 2%, an
+estimate). Structure (22 unread register data bits), crossings (5,457 unlisted
+crossings, the reset inputs among them), electrical (the scan enable at lane
+0's gate, 534 ps), slack (setup -25.4 ps at SS into ``u_lane7/sec_data``, hold
+-11.5 ps at FF on scan inputs) and levels (the lane fails its own run) failed,
+each with its row in ``signoff/pending``.
+
+.. image:: ple_top_routed.png
+   :alt: ple_top routed, layers M2 to M7
