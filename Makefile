@@ -89,7 +89,7 @@ $(1)-route: $(1)-grt
 
 # Timing ECO on the extracted routed database
 $(1)-eco: $(1)-route
-	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(5) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
+	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(5) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
 	  env LEVEL=$(1) LEVEL_DIR=$(2) ECO_REPAIR=$$(ECO_REPAIR) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
 
 # Filler, final database, DEF, netlist and SPEF, then timing on the SPEF
@@ -172,10 +172,12 @@ ple_top-clock-report: ple_top-final
 	  "$(TOP_DIR)/reports/clock_report.txt" \
 	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/clock_report.tcl
 
-# The ECO repairs nothing for now: after its repair, detailed routing found
-# 1.2 million violations in its first iteration at the top and 420,000 in
-# the lane (runs T2 and R2), so each level's misses are reported instead
-ECO_REPAIR ?= 0
+# The ECO swaps threshold flavours on the extracted routed database, which
+# needs no routing (ECO_REPAIR=vt). ECO_REPAIR=1 repairs with buffers and
+# routes again, but the detailed router then routes the whole block anew
+# (runs R2 and T2, and R3 after an incremental global route: 20 minutes for
+# the lane's first iteration, then a crash); ECO_REPAIR=0 reports only.
+ECO_REPAIR ?= vt
 
 # The top's GDS holds the lanes' layout, and the SRAMs have none
 ple_top-gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64

@@ -48,7 +48,29 @@ set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
   ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
 set_case_analysis 0 [get_ports scan_en]
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
-if {!$misses || !$repair} {
+if {$misses && $repair eq "vt"} {
+  # Threshold swaps only: the flavours of a cell share its layout and pins,
+  # so the routed wires and their extraction stay as they are
+  source $flow_dir/eco_vt.tcl
+  set summary [eco_vt_swaps]
+  puts "ECO: $summary"
+  set channel [open $reports/eco_summary.txt w]
+  puts $channel $summary
+  close $channel
+  report_corner_timing eco $corners
+  unset_case_analysis [get_ports scan_en]
+  report_corner_timing eco_scan_free $corners
+  set_case_analysis 0 [get_ports scan_en]
+  write_db $level_dir/5_5_eco_swapped.odb
+  # The routed database with the same swaps, in a session of its own: this
+  # session's database lost the router's patches in extraction
+  set channel [open $level_dir/5_5_eco_swaps.txt w]
+  foreach {name master} $eco_swapped {
+    puts $channel [list $name $master]
+  }
+  close $channel
+  exec openroad -no_init -no_splash -exit $flow_dir/eco_vt_apply.tcl >@ stdout 2>@ stderr
+} elseif {!$misses || !$repair} {
   set summary [expr {$misses ? "$misses slew, capacitance or slack misses left, repair switched off, database unchanged" : "no misses, database unchanged"}]
   puts "ECO: $summary"
   set channel [open $reports/eco_summary.txt w]
@@ -63,16 +85,19 @@ if {!$misses || !$repair} {
   file copy -force $level_dir/5_4_route.odb $level_dir/5_5_eco.odb
 } else {
 
-  # Global routes for the repair's estimates of the nets it changes; every
-  # other net keeps its extracted parasitics
-  pin_access
-  global_route -congestion_iterations 100
-  estimate_parasitics -global_routing
+  # The routed database keeps its wires and guides. No global route of the
+  # whole block: a full one ahead of the repair (runs R2 and T2) rewrote
+  # every guide, and the detailed router then routed the whole block again
+  # (420,000 violations in the lane's first iteration). The incremental
+  # global route below covers only the nets that the repair changes, and
+  # the repair estimates new nets from placement; every other net keeps
+  # its extracted parasitics.
+  estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $level_dir/5_5_eco_before.spef
   }
 
-  # Pins of every net before the repair
+  # Pins of every net, and master and place of every cell, before the repair
   proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -80,13 +105,16 @@ if {!$misses || !$repair} {
     }
     return [lsort $pins]
   }
+  proc inst_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
   set before {}
   foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
   set places {}
   foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    dict set places [$inst getName] [inst_state $inst]
   }
 
   # Repair with the scan enable free, so that shift paths and its own slew
@@ -99,13 +127,30 @@ if {!$misses || !$repair} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_flow_dont_use
   set_case_analysis 0 [get_ports scan_en]
+
+  # Only new and resized cells move in legalisation: every unchanged cell
+  # is locked around it and gets its own status back afterwards
+  set status {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [inst_state $inst] \
+        && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      dict set status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+  }
 
   # Nets whose pins changed or moved lose their wires
   set moved {}
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    if {![dict exists $places $name] || [dict get $places $name] ne [inst_state $inst]} {
+      incr changed
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
           dict set moved [[$iterm getNet] getName] 1
@@ -125,7 +170,7 @@ if {!$misses || !$repair} {
       incr rerouted
     }
   }
-  puts "ECO: $rerouted nets to route again"
+  puts "ECO: $changed cells new, resized or moved, $rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -135,6 +180,7 @@ if {!$misses || !$repair} {
     incr markers
   }
   set channel [open $reports/eco_summary.txt w]
+  puts $channel "cells new, resized or moved: $changed"
   puts $channel "nets routed again: $rerouted"
   puts $channel "router markers: $markers"
   close $channel

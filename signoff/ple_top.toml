@@ -49,5 +49,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL declares the ports and ties the top's own outputs low"
 
+# The register port is 32 bits wide, as the interface specifies; the widest
+# register takes 10 bits, so the upper bits of a write are not stored.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map's widest register holds 10 bits; write data bits 10 to 31 are ignored, as the register map specifies for unused bits"
+
+# Register port between cfg_clk and clk_core: a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cfg.request", "u_reg_core.ack"]
+reason = "request and acknowledge of the register port's four-phase handshake, each a level held until the other side answers, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cfg.held_wdata", "u_reg_cfg.held_addr", "u_reg_cfg.held_write"]
+reason = "write data, address and direction, loaded only while no request is out and held for as long as the request is high; the core side uses them only in the cycle after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rdata"]
+reason = "read data, loaded in the cycle in which the acknowledge rises and held until the request falls; the cfg side loads reg_rdata only when its synchronized acknowledge rises"
+
+# Raw resets. The lanes take rst_core_n and their rst_ch_n bit raw, into
+# the lane's own reset synchronizers (the lane's own sign-off lists those).
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ch_n"]
+to = ["u_lane*.rst_core_n", "u_lane*.rst_ch_n"]
+reason = "raw resets into each lane's reset inputs, which go to the lane's own two-stage reset synchronizers for clk_core and ch_clk, as the lane's sign-off configuration lists them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_ch_n"]
+modes = ["func"]
+reason = "raw resets, asserted at once and released through each domain's two-stage reset synchronizer (clk_core, cfg_clk and each channel's ch_clk)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_ch_n"]
+modes = ["shift"]
+reason = "scan shift keeps every reset released; the reset synchronizer flops are not on the chains"
+
 [power]
 workload = "test=workload"

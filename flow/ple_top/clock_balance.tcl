@@ -2,17 +2,34 @@
 # register and SRAM clock pin near the planned insertion, the lane pins
 # early by the lane's own latency, the read clocks matched to the lane's
 # ch_clk tree. Each delay chain of clock_trunk.tcl gets its length from the
-# measured arrivals; all lanes share one length per branch, so that they
-# stay matched. Inside a column the tree builder leaves each clock gate's
+# measured arrivals; each lane pin's chain has its own length, since the
+# routes from the gates to the lane pins differ. Inside a column the tree builder leaves each clock gate's
 # registers and the ungated ones on trees of their own depth; each of these
 # groups gets a chain that brings it to the latest group of its column.
 source $flow_dir/$level/clock_groups.tcl
 
-set register_insertion 535.0
+# The aim is the same clk_core insertion at every flop and SRAM once
+# extracted: 537 ps at SS, the middle of 480 to 595. The balance works on
+# placement estimates, which read the trunk slow: the flat clock report of
+# run T2 against its tree stage's report put the extracted arrivals 46 ps
+# below the estimate at the top's registers, 65 ps at the SRAM write clocks,
+# and 62 to 85 ps at the lane pins, lane by lane (routes from the gates to
+# the pins differ), while the lane's flops sat 256 ps on average behind the
+# lane pin. Each target below is the aim in estimate terms.
+set insertion_aim 537.0
+set register_offset 46.0
+set write_offset 65.0
+set lane_flop_latency 256.0
+set lane_pin_offsets {0 75.2 1 75.2 2 64.1 3 61.8 4 78.3 5 84.6 6 84.6 7 83.6}
+set register_insertion [expr {$insertion_aim + $register_offset}]
+set write_insertion [expr {$insertion_aim + $write_offset}]
 set delay_step 20.0
 set lane_core_latency [lane_view_latency clk_core 200.0]
 set lane_channel_latency [lane_view_latency ch_clk 150.0]
-set lane_pin_target [expr {$register_insertion - $lane_core_latency}]
+set lane_pin_targets {}
+dict for {lane offset} $lane_pin_offsets {
+  dict set lane_pin_targets $lane [expr {$insertion_aim - $lane_flop_latency + $offset}]
+}
 
 proc update_arrivals {} {
   estimate_parasitics -placement
@@ -57,19 +74,29 @@ dict for {lane inst} $clock_lanes {
 set group_count {}
 
 set column_count {}
-set lane_count 0
+set lane_count {}
+dict for {lane inst} $clock_lanes {
+  dict set lane_count $lane 0
+}
 set write_count 0
 set read_count 0
 for {set round 0} {$round < 4} {incr round} {
   update_arrivals
-  set lane_arrival [mean_arrival $lane_pins]
+  set lane_report {}
+  dict for {lane inst} $clock_lanes {
+    set arrival [mean_arrival [list "[$inst getName]/clk_core"]]
+    set target [dict get $lane_pin_targets $lane]
+    set count [dict get $lane_count $lane]
+    lappend lane_report [format "%d: %.1f/%.1f/%d" $lane $arrival $target $count]
+    dict set lane_count $lane [expr {max(0, $count + round(($target - $arrival) / $delay_step))}]
+  }
   set write_arrival [mean_arrival $write_pins]
   set read_target [expr {[mean_arrival $channel_pins] + $lane_channel_latency}]
   set read_arrival [mean_arrival $read_pins]
-  puts [format "balance round %d: lane pins %.1f (target %.1f, chain %d), SRAM write %.1f (chain %d), SRAM read %.1f (target %.1f, chain %d)" \
-    $round $lane_arrival $lane_pin_target $lane_count $write_arrival $write_count $read_arrival $read_target $read_count]
-  set lane_count [expr {max(0, $lane_count + round(($lane_pin_target - $lane_arrival) / $delay_step))}]
-  set write_count [expr {max(0, $write_count + round(($register_insertion - $write_arrival) / $delay_step))}]
+  puts [format "balance round %d: SRAM write %.1f (target %.1f, chain %d), SRAM read %.1f (target %.1f, chain %d)" \
+    $round $write_arrival $write_insertion $write_count $read_arrival $read_target $read_count]
+  puts "  lane pins (arrival/target/chain): [join $lane_report {, }]"
+  set write_count [expr {max(0, $write_count + round(($write_insertion - $write_arrival) / $delay_step))}]
   set read_count [expr {max(0, $read_count + round(($read_target - $read_arrival) / $delay_step))}]
   dict for {lane groups} $column_groups {
     set means {}
@@ -98,7 +125,7 @@ for {set round 0} {$round < 4} {incr round} {
   dict for {lane inst} $clock_lanes {
     lassign [um_point [find_cell clk_sram_write_$lane]] x
     set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $halo_y + 1.0}]
-    set_delay_chain clk_lane_delay_$lane $inst $lane_count clk_core [list $x $y]
+    set_delay_chain clk_lane_delay_$lane $inst [dict get $lane_count $lane] clk_core [list $x $y]
     set_delay_chain clk_sram_write_delay_$lane [find_cell clk_sram_write_$lane] $write_count
     set_delay_chain ch_clk_sram_read_delay_$lane [find_cell ch_clk_sram_read_$lane] $read_count
     set_delay_chain clk_column_delay_$lane [find_cell clk_column_$lane] [dict get $column_count $lane]

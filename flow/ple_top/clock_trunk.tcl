@@ -19,8 +19,8 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set column_buffer BUFx12f_ASAP7_75t_L
 set branch_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
-# The lane's clock pin carries the whole unbuffered clock net in a view of
-# a lane without a tree, so its driver is the largest buffer
+# Each ch_clk port's buffer, at the south edge, drives the lane's ch_clk
+# pin and the repeaters up the channel to the SRAM read clocks
 set port_buffer BUFx16f_ASAP7_75t_L
 set gate_cell ICGx3_ASAP7_75t_L
 

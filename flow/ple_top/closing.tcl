@@ -23,6 +23,20 @@ set hold_margin 10
 # layer was more than 15% used, so the layers above M3 keep less.
 set routing_adjustment {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 
+# The flow's constraints hold the scan enable at 0, which hides its slew
+# from repair_design. At the top it runs from the north edge to the eight
+# regional gates and to the top's scan flops, and after routing it reached
+# 534 ps at lane 0's gate (run T2), so every repair_design of the top's
+# stages runs with the scan enable free.
+if {[info commands flow_repair_design] eq ""} {
+  rename repair_design flow_repair_design
+  proc repair_design {args} {
+    unset_case_analysis [get_ports scan_en]
+    flow_repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
 # The builder gets the column nets, the nets behind the top's clock gates
 # and cfg_clk, as one string, since it splits its list at spaces. The
 # trunk, the taps and the branches are left as built.
