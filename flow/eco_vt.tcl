@@ -4,8 +4,9 @@
 #  - Slew: the driver of each net with a load over its limit becomes SLVT.
 #  - Hold: buffers and clock gates on a failing endpoint's capture clock
 #    path become SLVT, which brings the capture edge earlier; a swap stays only if the
-#    worst hold slack rises and no setup slack of either corner falls below
-#    the setup margin (or below its value before, where that was lower).
+#    endpoint's hold slack rises, the worst hold slack does not fall, and no
+#    setup slack of either corner falls below the setup margin (or below its
+#    value before, where that was lower).
 # The scan enable is left free throughout, so shift paths count.
 # eco_swapped holds instance and new master for every swap kept.
 
@@ -101,6 +102,17 @@ proc eco_worst {corners type} {
   return $worst
 }
 
+# Hold slack of one endpoint, the worse of the corners
+proc eco_endpoint_hold {pin corners} {
+  set worst 1e9
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -scene $corner -to $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
 proc eco_vt_swaps {} {
   global corners setup_margin hold_margin eco_swapped
   set block [ord::get_db_block]
@@ -160,8 +172,8 @@ proc eco_vt_swaps {} {
     foreach corner $corners {
       foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 20 \
                       -slack_max $hold_margin] {
-        set endpoint [get_full_name [get_property $path endpoint]]
-        set iterm [eco_iterm $instances $endpoint]
+        set pin [get_property $path endpoint]
+        set iterm [eco_iterm $instances [get_full_name $pin]]
         if {$iterm eq "NULL"} continue
         set inst [$iterm getInst]
         # Cells of the capture clock path, from the flop's clock pin up
@@ -169,8 +181,9 @@ proc eco_vt_swaps {} {
         for {set level 0} {$level < 8 && $clock_pin ne "NULL"} {incr level} {
           set buffer [eco_driver $clock_pin]
           if {$buffer eq "NULL"} break
-          if {[eco_sl_master $buffer] ne "" && ![dict exists $tried [$buffer getName]]} {
-            dict set candidates [$buffer getName] $buffer
+          set name [$buffer getName]
+          if {[eco_sl_master $buffer] ne "" && ![dict exists $tried $name] && ![dict exists $candidates $name]} {
+            dict set candidates $name [list $buffer $pin]
           }
           set master [[$buffer getMaster] getName]
           if {[string match BUF* $master]} {
@@ -185,22 +198,25 @@ proc eco_vt_swaps {} {
     }
     if {![dict size $candidates]} break
     set kept 0
-    dict for {name buffer} $candidates {
+    dict for {name candidate} $candidates {
+      lassign $candidate buffer pin
       dict set tried $name 1
       set before [eco_worst $corners -min]
+      set endpoint_before [eco_endpoint_hold $pin $corners]
       set old [eco_swap $buffer [eco_sl_master $buffer]]
       set after_hold [eco_worst $corners -min]
+      set endpoint_after [eco_endpoint_hold $pin $corners]
       set after_setup [eco_worst $corners -max]
-      if {$after_hold > $before && $after_setup >= $setup_floor} {
+      # The endpoint gains, the worst hold does not fall, setup keeps its floor
+      if {$endpoint_after > $endpoint_before + 0.05 && $after_hold >= min($before, $hold_margin) - 0.01 \
+          && $after_setup >= $setup_floor} {
         lappend eco_swapped $name [[$buffer getMaster] getName]
         incr hold_swaps
         incr kept
-        puts [format "ECO hold: %s to SLVT, worst hold %.1f to %.1f ps, worst setup %.1f ps" \
-          $name $before $after_hold $after_setup]
+        puts [format "ECO hold: %s to SLVT, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps, worst setup %.1f ps" \
+          $name [get_full_name $pin] $endpoint_before $endpoint_after $before $after_hold $after_setup]
       } else {
         eco_swap $buffer $old
-        puts [format "ECO hold: %s kept LVT (worst hold %.1f to %.1f ps, worst setup %.1f ps, floor %.1f)" \
-          $name $before $after_hold $after_setup $setup_floor]
       }
     }
     if {!$kept} break
