@@ -249,7 +249,7 @@ The loop is a 15-bit subtract, W compares of ``e_i`` against the room that run
 beside it, a priority select of the first crossing descriptor's rate and class,
 and a multiplexer. Because stripe lengths are multiples of 256 units, the four
 possible new rooms differ only in bits 14 to 8 and are formed while the rate is
-still being selected. We estimate the loop at about 490 ps at SS against the
+still being selected. The loop is estimated at about 490 ps at SS against the
 889 ps period. A stripe holds at least 15,872 units and a window at most
 12 x 1,029 = 12,348, so a die crosses at most one stripe end per window.
 
@@ -257,7 +257,7 @@ This is the only loop of the layout datapath. Everything a descriptor needs
 follows from its die's state before the window and from the window's data, so
 it can be computed in stages before and after the loop. The state after one
 window is needed for the next, though, and the running offset must advance by
-one window total each cycle. We therefore can't spread this step over two
+one window total each cycle. This step therefore can't be spread over two
 cycles or skip a cycle, and it holds no more than the list above.
 
 In L4 a descriptor whose units before it (``b_i = e_i - len_i``) are less than
@@ -419,8 +419,8 @@ lane gets a burst of four beats (16 words) each time its status returns, about
 host to respond). That is 0.6 words a cycle against the 0.4 words a cycle that
 its channel drains, and the ring absorbs the gaps. The buffers hold about 12,000
 bits (8 x 5 x 257 for beats and 8 x 4 x 61 for descriptors, whose lane field is
-not kept), close to the top's 15,000-cell estimate in flops alone. We expect the
-first synthesis of the top to come out well above that estimate.
+not kept), close to the top's 15,000-cell estimate in flops alone. The first
+synthesis of the top is expected to come out well above that estimate.
 
 Ready status
 ~~~~~~~~~~~~
@@ -675,8 +675,8 @@ is the later one. The clock report gives each gate enable's slack at both
 corners and the latency at each lane clock pin.
 
 The SRAM write path starts at a lane flop near 535 ps and ends at a macro clock
-near 535 ps over a short wire. Hold therefore governs it. We expect about one hold
-buffer per SRAM write input, and the macro band leaves room for them.
+near 535 ps over a short wire. Hold therefore governs it. About one hold
+buffer per SRAM write input is expected, and the macro band leaves room for them.
 
 Each ``ch_clk[i]`` enters at the south edge beside lane i. It feeds the lane's
 ``ch_clk`` pin and, over the lane on M7, the read clocks of the lane's four
@@ -713,7 +713,7 @@ revised after the first synthesis of both levels.
 
 A lane is estimated at 24,000 cells with about 4,700 scan flops, which comes to
 about 3,260 um2 at the scan netlist. Repair, the clock tree and hold buffers add
-8 to 24%, and we plan for about 3,700 um2. At 58% utilization that needs
+8 to 24%, and the plan allows about 3,700 um2. At 58% utilization that needs
 6,380 um2, so the lane is about 76 um wide and 84 um tall. Lanes sit at a pitch
 of about 86 um, which leaves 10 um channels between them against a limit of
 12 um.

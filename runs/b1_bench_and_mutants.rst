@@ -17,8 +17,8 @@ Diagnosis
 ---------
 
 The mutant check simulates the RTL as Yosys reads it, flattened. The same
-bench built from our own Yosys read of the RTL passed, also with random initial
-values, so we looked at what that read holds: 50 memories, all of them the
+bench built from the project's own Yosys read of the RTL passed, also with random initial
+values, so that read was examined: 50 memories, all of them the
 ``stage`` array of ``ple_sync``. The unpacked array with one reset write and
 one data write per stage became a memory with four write ports, and the
 netlist that the check writes from it did not keep their order. Every data

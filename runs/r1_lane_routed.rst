@@ -35,7 +35,7 @@ six threads. It is the first full pass of the lane; it is not signed off.
      - 26,897 cells, 26 SLVT (0.1%), 4,803 um2
      - 22 s
 
-What we read
+What the reports showed
 ------------
 
 The final setup misses are four clk_core paths into the queue's head

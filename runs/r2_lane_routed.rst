@@ -11,7 +11,7 @@ Clock tree
 ----------
 
 The tree builder pads the lane's ungated registers with a chain of four delay
-buffers to meet the gated branches. We tried to take the padding out, since
+buffers to meet the gated branches. Two trials took the padding out, since
 the lane's flops land close to the 595 ps limit once the top adds about 300 ps:
 
 .. list-table::
