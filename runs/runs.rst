@@ -97,6 +97,28 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (sign-off drc and routing pass)
      - 4,709
      - r2_lane_routed.rst
+   * - R3
+     - dbc79a7
+     - ple_lane
+     - ECO by threshold swaps (7), GDS, whole sign-off (FAIL)
+     - +28.1
+     - 0
+     - -0.7 (FF, sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - 4,709
+     - r3_lane_eco.rst
+   * - R4
+     - 4e8a982
+     - ple_lane
+     - ECO by threshold swaps (209), GDS, whole sign-off (OPEN: electrical)
+     - +30.4
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - 4,709
+     - r3_lane_eco.rst
    * - T2
      - f24a4a7 to 41101ab
      - ple_top
