@@ -130,3 +130,14 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (sign-off drc passes)
      - 8,139
      - t2_top_routed.rst
+   * - T3
+     - dbc79a7 to 4e8a982
+     - ple_top
+     - GDS; clock balance aimed at extracted insertion; flat timing
+     - -15.8
+     - -15.8
+     - -33.1 (SS, scan input)
+     - 0
+     - 0 (router)
+     - 
+     - t3_top_rebalanced.rst
