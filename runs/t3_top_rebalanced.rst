@@ -56,3 +56,19 @@ chains alone.
 
 No whole ``signoff run`` of T3 was made in this session; T2's stands as the
 top's sign-off record. Flat timing and the clock report on T3 follow below.
+
+Flat timing (``scripts/flat_timing``, T3 with lane R4)
+-------------------------------------------------------
+
+::
+
+   RESULT flat_timing SS/func -53.7/7.1 FAIL
+   RESULT flat_timing FF/func 151.1/-2.4 FAIL
+   RESULT clock_report ple_top clk_core 480.2-562.5 skew 82.3 at SS, lane pins 22.7, ch_clk max 208.3 skew 40.8, gate enable setup 348.2 hold 209.5 FAIL
+   lane clock pins 283.6 284.7 297.4 298.2 302.8 306.3 295.8 293.4 (spread 22.7)
+
+The insertion window is met (T2: 449.2 to 520.7 ps). The lane pins came out
+22.7 ps apart: lanes 0 and 1, with two delay buffers, are 10 to 20 ps early
+against the others, so T2's lane-by-lane offsets did not carry over to the
+new routes; one BUFx2 step (about 20 ps) is also too coarse for a 20 ps
+window.
