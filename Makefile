@@ -150,9 +150,9 @@ ple_lane-views: ple_lane-$(LANE_VIEW_TARGET)
 	  "$(LANE_VIEWS)/ple_lane_TT.lib" \
 	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=TT VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
 
-# The lane's stages run on six threads whoever starts them, so that their
+# The lane's stages run on ten threads whoever starts them, so that their
 # stamps hold
-LANE_THREADS := 6
+LANE_THREADS := 10
 LANE_TARGETS := $(foreach stage,synth scan floorplan pdn place stitch cts grt route eco final report gds handoff check views,ple_lane-$(stage))
 $(LANE_TARGETS): override NUM_THREADS := $(LANE_THREADS)
 $(LANE_TARGETS): override STAGE_SETTINGS := threads=$(LANE_THREADS)

@@ -24,7 +24,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/grt_con
 # followed by legal places and the changed nets routed again
 estimate_parasitics -global_routing
 report_corner_timing grt_before_repair $corners
-repair_design
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt

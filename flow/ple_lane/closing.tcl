@@ -16,6 +16,11 @@ set clock_tree_options {-dont_use_dummy_load}
 set setup_margin 25
 set hold_margin 5
 
+# Slew and capacitance repair on the global routes keeps this share (in %)
+# of the limits free. With none, one buffer (place698, 72 loads) read 336
+# ps at SS and 343 ps at FF on extraction against the 320 ps limit (run R4).
+set grt_slew_margin 20
+
 # Global routing: tracks kept free for the detailed router on each layer.
 # The platform's flat 25% left ten edges overflowing on M3, M5 and M6 at
 # the north edge, where the pins stand, while the layers above M3 were

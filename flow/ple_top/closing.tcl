@@ -17,6 +17,11 @@ set clock_tree_options {}
 set setup_margin 5
 set hold_margin 10
 
+# Slew and capacitance repair on the global routes keeps this share (in %)
+# of the limits free: five pins read above 320 ps on extraction after the
+# ECO of run T3.
+set grt_slew_margin 20
+
 # Global routing: tracks kept free for the detailed router on each layer.
 # The platform's flat 25% left 2,380 edges overflowing on M4 and M6 at the
 # north edge, where the 256 ingress bits turn towards the skid, while no
