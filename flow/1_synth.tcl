@@ -58,6 +58,15 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $level
 
+# Each regional gate's enable flop has the same input as the lane's running
+# flop, and synthesis merged the two (runs T1 to T3), so the gate's enable
+# came from a flop with loads all over the top. Both flops are kept, so that
+# they stay apart as their module asks.
+if {$level eq "ple_top"} {
+  select -assert-count 16 {ple_lane_gate*/c:$driver$enable} {ple_lane_gate*/c:$driver$running}
+  setattr -set keep 1 {ple_lane_gate*/c:$driver$enable} {ple_lane_gate*/c:$driver$running}
+}
+
 # coarse synthesis, keeping the level's units for the cell count
 synth -top $level -run :fine
 # black boxes count as one gate in the size estimate

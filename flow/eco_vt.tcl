@@ -113,6 +113,18 @@ proc eco_endpoint_hold {pin corners} {
   return $worst
 }
 
+proc eco_fixed {name} {
+  if {![info exists ::eco_fixed_cells]} {
+    return 0
+  }
+  foreach pattern $::eco_fixed_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_vt_swaps {} {
   global corners setup_margin hold_margin eco_swapped
   set block [ord::get_db_block]
@@ -182,6 +194,9 @@ proc eco_vt_swaps {} {
           set buffer [eco_driver $clock_pin]
           if {$buffer eq "NULL"} break
           set name [$buffer getName]
+          # Cells that a level's balance set (eco_fixed_cells) and all
+          # above them stay as they are
+          if {[eco_fixed $name]} break
           if {[eco_sl_master $buffer] ne "" && ![dict exists $tried $name] && ![dict exists $candidates $name]} {
             dict set candidates $name [list $buffer $pin]
           }

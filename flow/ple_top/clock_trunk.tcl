@@ -195,11 +195,9 @@ foreach {depth span} {1 4 2 2} {
 
 # Taps: the fourth-level points drive the two taps below them. At each tap
 # sits the regional gate, sized for its two branch drivers, with its enable
-# flop beside it. Synthesis merged the enable flop with the lane's running
-# flop, which has the same input but loads all over the top, so the enable
-# flop is cloned here from the running flop and drives the gate alone.
-# The clone's scan input is tied to the scan enable, as before stitching:
-# in shift mode the gate is open through its test enable anyway.
+# flop beside it. Synthesis keeps the enable flop apart from the lane's
+# running flop (flow/1_synth.tcl), so the flop, scanned like the others,
+# and the inverters or buffers between it and the gate move to the tap.
 set tap_nets {}
 set enable_flops {}
 dict for {lane gate} $gates {
@@ -214,40 +212,16 @@ dict for {lane gate} $gates {
   if {![llength $chain]} {
     error "no enable flop found behind [$gate getName]/ENA"
   }
-  set running [lindex $chain 0]
-  set name [string map {running enable} [$running getName]]
-  if {$name eq [$running getName]} {
-    error "enable flop [$running getName] is not the merged running flop"
+  set flop [lindex $chain 0]
+  if {![string match "*u_lane_gate.enable*" [$flop getName]]} {
+    error "[$gate getName]/ENA is driven by [$flop getName], not by its enable flop"
   }
-  set flop [odb::dbInst_create $block [$running getMaster] $name]
-  foreach pin {CLK D SE} {
-    [$flop findITerm $pin] connect [[$running findITerm $pin] getNet]
+  set offset 2.0
+  foreach inst $chain {
+    place_near $inst [expr {$x + $offset}] $tap_y
+    set offset [expr {$offset + 2.5}]
   }
-  [$flop findITerm SI] connect [[$running findITerm SE] getNet]
-  set output [odb::dbNet_create $block ${name}_qn]
-  [$flop findITerm QN] connect $output
-  set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] ${name}_inverter]
-  set enable [odb::dbNet_create $block ${name}_q]
-  [$inverter findITerm A] connect $output
-  [$inverter findITerm Y] connect $enable
-  set old [[$gate findITerm ENA] getNet]
-  move_loads [list [$gate findITerm ENA]] $enable
-  place_near $flop [expr {$x + 2.0}] $tap_y
-  place_near $inverter [expr {$x + 4.5}] $tap_y
   dict set enable_flops $lane $flop
-
-  # Buffers and inverters that drove the gate alone go
-  while {[load_count $old] == 0} {
-    set driver ""
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-    set old $input
-  }
 }
 
 # Behind each gate: the SRAM write clock driver at the top of the SRAM

@@ -22,6 +22,11 @@ set hold_margin 10
 # ECO of run T3.
 set grt_slew_margin 20
 
+# The ECO's hold swaps leave the planned trunk, its branches and the
+# balance's delay chains alone: in run T3, 83 of its 525 swaps sat in the
+# chains below the top's clock gates and moved whole groups earlier.
+set eco_fixed_cells {clk_trunk_* clk_column_* clk_sram_write_* ch_clk_* clk_lane_delay_* *_delay_* *u_lane_gate.u_gate*}
+
 # Global routing: tracks kept free for the detailed router on each layer.
 # The platform's flat 25% left 2,380 edges overflowing on M4 and M6 at the
 # north edge, where the 256 ingress bits turn towards the skid, while no

@@ -36,3 +36,29 @@ set pin_sides {
   west {reg_* cfg_clk rst_cfg_n}
   south {chan_* ch_clk* rst_ch_n*}
 }
+
+# Timing repair leaves the clock gates' outputs alone: before the clock
+# tree the clocks are ideal, and the placement's setup repair stopped on a
+# regional gate's output to a lane clock pin ("RSZ-2008 buffering pin
+# g_lane[7].u_lane_gate.u_gate.u_icg/GCLK: wire step options empty"). The
+# clock tree stage buffers these nets.
+if {[info commands flow_repair_timing] eq "" && [info commands repair_timing] ne ""} {
+  rename repair_timing flow_repair_timing
+  proc repair_timing {args} {
+    set gated_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend gated_nets $net
+        }
+      }
+    }
+    set code [catch {flow_repair_timing {*}$args} result options]
+    foreach net $gated_nets {
+      $net setDoNotTouch 0
+    }
+    return -options $options $result
+  }
+}
