@@ -4,7 +4,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-NUM_THREADS ?= 8
+# Threads of the top's stages (the lane pins its own below); a stage's result
+# repeats at a fixed count, which is part of its stamp
+NUM_THREADS ?= 12
 BUILD ?= build
 RTL_DIR ?= rtl
 OPENROAD ?= openroad
