@@ -139,3 +139,38 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
+
+# Fine trim of the lane pins. One delay buffer is about 20 ps, as wide as
+# the lane pins' whole window of 20 ps (run T3: 22.7 ps apart once
+# extracted), so the last buffer of each lane's chain, which drives the lane
+# pin, takes the size that brings the pin's estimate nearest its target.
+# A lane within 2 ps of its target keeps its buffer (run T4's trial on the
+# globally routed lane's views: 56 trials took 16 minutes on four threads).
+set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L}
+set trim_report {}
+update_arrivals
+dict for {lane inst} $clock_lanes {
+  set count [dict get $lane_count $lane]
+  set target [dict get $lane_pin_targets $lane]
+  set pin "[$inst getName]/clk_core"
+  set last [$block findInst clk_lane_delay_${lane}_[expr {$count - 1}]]
+  set arrival [mean_arrival [list $pin]]
+  if {!$count || $last eq "NULL" || abs($arrival - $target) < 2.0} {
+    lappend trim_report [format "%d: %.1f/%.1f kept" $lane $arrival $target]
+    continue
+  }
+  set best ""
+  foreach master $trim_masters {
+    $last swapMaster [$db findMaster $master]
+    update_arrivals
+    set error [expr {abs([mean_arrival [list $pin]] - $target)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $master $error]
+    }
+  }
+  $last swapMaster [$db findMaster [lindex $best 0]]
+  update_arrivals
+  lappend trim_report [format "%d: %.1f/%.1f %s" $lane [mean_arrival [list $pin]] $target [lindex $best 0]]
+}
+puts "  lane pins after the trim (arrival/target/last buffer): [join $trim_report {, }]"

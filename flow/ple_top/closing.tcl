@@ -13,8 +13,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_options {}
 
-# Repair margins in ps
-set setup_margin 5
+# Repair margins in ps. Setup on the extracted top read 38 ps below its
+# global route figure in run T3 (part of it from newer lane views), so
+# setup is repaired with 20 ps to spare.
+set setup_margin 20
 set hold_margin 10
 
 # Slew and capacitance repair on the global routes keeps this share (in %)
