@@ -43,15 +43,15 @@ report_corner_timing eco_before_repair $corners
 # A block without misses, shift mode included, goes through unchanged: an
 # ECO's detailed routing takes as long as the first pass (run R1's lane: 43
 # minutes on three threads for the first iteration)
+source $flow_dir/eco_vt.tcl
 unset_case_analysis [get_ports scan_en]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
-  ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
+  ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0) + [llength [eco_clock_edge_pins]]}]
 set_case_analysis 0 [get_ports scan_en]
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {$misses && $repair eq "vt"} {
   # Threshold swaps only: the flavours of a cell share its layout and pins,
   # so the routed wires and their extraction stay as they are
-  source $flow_dir/eco_vt.tcl
   set summary [eco_vt_swaps]
   puts "ECO: $summary"
   set channel [open $reports/eco_summary.txt w]

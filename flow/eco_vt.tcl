@@ -2,6 +2,8 @@
 # stage with ECO_REPAIR=vt). An LVT cell and its SLVT twin share layout and
 # pins, so a swap needs no routing and the extraction stays valid.
 #  - Slew: the driver of each net with a load over its limit becomes SLVT.
+#  - Clock edges: the driver of each clock pin with an edge slower than
+#    60 ps becomes SLVT.
 #  - Hold: buffers and clock gates on a failing endpoint's capture clock
 #    path become SLVT, which brings the capture edge earlier; a swap stays only if the
 #    endpoint's hold slack rises, the worst hold slack does not fall, and no
@@ -94,6 +96,21 @@ proc eco_slew_pins {} {
   return $pins
 }
 
+# Clock pins whose edge is slower than sign-off's limit for clocks (60 ps
+# at TT, its "sharp edges"). The slowest corner of the session is read,
+# which is stricter. Run R5's lane missed it at 8 flops (63.3 ps at TT)
+# behind one tree buffer.
+set clock_edge_limit 60.0
+proc eco_clock_edge_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $::clock_edge_limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
 proc eco_worst {corners type} {
   set worst 1e9
   foreach corner $corners {
@@ -173,6 +190,25 @@ proc eco_vt_swaps {} {
   }
   set slew_left [llength [eco_slew_pins]]
 
+  # Clock edges: the driver of a clock pin with a slow edge becomes SLVT,
+  # unless the level's balance set it
+  set edge_swaps 0
+  set edge_drivers {}
+  foreach pin [eco_clock_edge_pins] {
+    set driver [eco_driver [eco_iterm $instances $pin]]
+    if {$driver ne "NULL" && ![eco_fixed [$driver getName]] && [eco_sl_master $driver] ne ""} {
+      dict set edge_drivers [$driver getName] $driver
+    }
+  }
+  dict for {name driver} $edge_drivers {
+    set twin [eco_sl_master $driver]
+    eco_swap $driver $twin
+    lappend eco_swapped $name $twin
+    incr edge_swaps
+    puts "ECO clock edge: $name to SLVT"
+  }
+  set edge_left [llength [eco_clock_edge_pins]]
+
   # Hold
   set hold_swaps 0
   set tried {}
@@ -239,6 +275,6 @@ proc eco_vt_swaps {} {
   set hold [eco_worst $corners -min]
   set setup [eco_worst $corners -max]
   set_case_analysis 0 [get_ports scan_en]
-  return [format "threshold swaps: %d for slew, %d for hold; pins over the slew limit left: %d; scan enable free: worst setup %.1f ps, worst hold %.1f ps" \
-    $slew_swaps $hold_swaps $slew_left $setup $hold]
+  return [format "threshold swaps: %d for slew, %d for clock edges, %d for hold; pins over the slew limit left: %d; clock pins over %.0f ps left: %d; scan enable free: worst setup %.1f ps, worst hold %.1f ps" \
+    $slew_swaps $edge_swaps $hold_swaps $slew_left $::clock_edge_limit $edge_left $setup $hold]
 }

@@ -2,19 +2,19 @@ name,figure,value
 ple_lane,bench_channel_utilization_pct,100
 ple_lane,bench_cycles,17186
 ple_lane,bench_stall_utilization_pct,100
-ple_lane,cell_area_um2,4672.89
+ple_lane,cell_area_um2,4674.38
 ple_lane,core_area_um2,8231.98
 ple_lane,die_area_um2,8429.34
 ple_lane,excepted_endpoints,268
 ple_lane,exceptions,14
-ple_lane,hold_slack_ns,0.003108
+ple_lane,hold_slack_ns,0.004373
 ple_lane,max_delays_ns,3.11
 ple_lane,period_ns,0.888
-ple_lane,power_mw,3.04535
-ple_lane,setup_slack_ns,0.03037
+ple_lane,power_mw,3.02308
+ple_lane,setup_slack_ns,0.026547
 ple_lane,synth_cells,24720
 ple_lane,timed_endpoints,26104
-ple_lane,wire_length_um,200743
+ple_lane,wire_length_um,200631
 ple_top,bench_channel_utilization_pct,100
 ple_top,bench_cycles,17186
 ple_top,bench_stall_utilization_pct,100
