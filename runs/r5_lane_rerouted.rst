@@ -61,4 +61,13 @@ Sign-off
 --------
 
 Whole ``signoff run signoff/ple_lane.toml --record`` on the final lane after
-the clock-edge ECO: see the row in ``runs.rst`` and the README.
+the clock-edge ECO (at commit 380f64c)::
+
+   SIGNOFF OPEN ple_lane (not signed off): 25 passed; open: clocks; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: ... power_mw=3.0239 period_ns=0.888 setup_slack_ns=0.026547 hold_slack_ns=0.0051 timed_endpoints=26104 ...
+
+Setup +26.5 ps and hold +5.1 ps pass in both modes and every corner; drc,
+lvs, routing, electrical, power (3.02 mW, an estimate) and ir pass. The one
+open check is clocks, on the ch_clk edge above, under its pending row. The
+first whole run, before the clock-edge ECO and the removal of R4's stale
+row, gave SIGNOFF FAIL with 24 passing (clocks, electrical).

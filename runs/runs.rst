@@ -119,6 +119,18 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (sign-off drc and routing pass)
      - 4,709
      - r3_lane_eco.rst
+   * - R5
+     - f074c4d to 380f64c
+     - ple_lane
+     - rebuilt from synthesis with a slew margin at global route; GDS, whole
+       sign-off (OPEN: clocks)
+     - +26.5
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (router; sign-off drc and routing pass)
+     - 4,674
+     - r5_lane_rerouted.rst
    * - T2
      - f24a4a7 to 41101ab
      - ple_top

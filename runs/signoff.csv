@@ -7,10 +7,10 @@ ple_lane,core_area_um2,8231.98
 ple_lane,die_area_um2,8429.34
 ple_lane,excepted_endpoints,268
 ple_lane,exceptions,14
-ple_lane,hold_slack_ns,0.004373
+ple_lane,hold_slack_ns,0.0051
 ple_lane,max_delays_ns,3.11
 ple_lane,period_ns,0.888
-ple_lane,power_mw,3.02308
+ple_lane,power_mw,3.02386
 ple_lane,setup_slack_ns,0.026547
 ple_lane,synth_cells,24720
 ple_lane,timed_endpoints,26104
