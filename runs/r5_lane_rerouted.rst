@@ -71,3 +71,8 @@ lvs, routing, electrical, power (3.02 mW, an estimate) and ir pass. The one
 open check is clocks, on the ch_clk edge above, under its pending row. The
 first whole run, before the clock-edge ECO and the removal of R4's stale
 row, gave SIGNOFF FAIL with 24 passing (clocks, electrical).
+
+.. image:: ple_lane_routed_r5.png
+   :alt: ple_lane routed in run R5, layers M2 to M6
+
+The routed lane of R5 (``scripts/layout_picture.py`` on ``6_final.odb``).
