@@ -73,6 +73,6 @@ first whole run, before the clock-edge ECO and the removal of R4's stale
 row, gave SIGNOFF FAIL with 24 passing (clocks, electrical).
 
 .. image:: ple_lane_routed_r5.png
-   :alt: ple_lane routed in run R5, layers M2 to M6
+   :alt: ple_lane routed in run R5: flops dark green, logic light green, clock tree cells red
 
 The routed lane of R5 (``scripts/layout_picture.py`` on ``6_final.odb``).
