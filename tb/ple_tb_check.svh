@@ -60,6 +60,13 @@ bit  rc_maybe_noted [LANES][DIES];
 int  rc_pre_tail [LANES];
 realtime rc_pre_end [LANES];
 
+// length of the latest change, in core cycles with stat_rate_pending high
+int  pending_cycles = 0;
+int  pending_last_cycles = 0;
+logic [7:0] pending_gates_before = '0;
+logic [7:0] pending_last_gates = '0;
+logic [7:0] active_previous = '0;
+
 // footprint of the sector being checked
 logic [7:0] footprint [4120];
 
@@ -427,6 +434,15 @@ always @(negedge clk_core) begin
     end
   end
   pending_history = ((pending_history << 1) | int'(stat_rate_pending)) & 15;
+  if (stat_rate_pending) begin
+    if (pending_cycles == 0) pending_gates_before = active_previous;
+    pending_cycles++;
+  end else if (pending_cycles != 0) begin
+    pending_last_cycles = pending_cycles;
+    pending_last_gates = pending_gates_before;
+    pending_cycles = 0;
+  end
+  active_previous = stat_lane_active;
   if (pending_history == 15 && stat_lane_active != 8'hFF && !core_in_reset) begin
     fail($sformatf("rate change pending: stat_lane_active %h, every gate must be open", stat_lane_active));
   end

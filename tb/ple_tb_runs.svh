@@ -216,12 +216,55 @@ task automatic run_workload();
 endtask
 
 
-// straddle: 4 KiB footprints across stripe ends of every die, rotated sectors at every ring position
+// straddle: 4 KiB footprints across stripe ends of every die, rotated sectors at every ring position.
+// Lanes 2 and 6 close their main stripes during a change of class 0 while
+// their class-0 stripes stay open, and the change commits only at their resets.
 task automatic run_straddle();
+  int held_seq [2];
   bench_start();
   host_enable = 1;
+
+  // class-0 stripes open on lane 2 die 3 and lane 6 die 2
+  wait_until_checked(2, 1, 10000.0);
+  wait_until_checked(6, 3, 10000.0);
+  if (!(die_open[2][3] && die_class[2][3] == 0 && die_open[6][2] && die_class[6][2] == 0)) begin
+    fail("lane 2 die 3 and lane 6 die 2 must hold open class-0 stripes at the request");
+  end
+  if (straddles_checked[2] != 0 || straddles_checked[6] != 0) begin
+    fail("lanes 2 and 6 must close their main stripes after the request");
+  end
+  held_seq[0] = die_seq[2][3];
+  held_seq[1] = die_seq[6][2];
+  rate_request(0, 3, 1);
+  notes_keep_sure();
   wait_drained(40000.0);
   report_counts();
+
+  // noted stripes still open
+  if (!(die_open[2][3] && die_seq[2][3] == held_seq[0] && die_open[6][2] && die_seq[6][2] == held_seq[1])) begin
+    fail("the class-0 stripes of lane 2 die 3 and lane 6 die 2 must stay open to the end of the traffic");
+  end
+  if (!stat_rate_pending || rc_commit_seen) begin
+    fail("class 0 change committed while lanes 2 and 6 still hold their noted stripes");
+  end
+  check_notes_at_end();
+
+  // lane 2 leaves, then lane 6
+  channel_reset_assert(2, 0.2);
+  repeat (10) @(negedge clk_core);
+  channel_reset_clean(2);
+  #(40.0);
+  channel_reset_release(2);
+  #(300.0);
+  if (!stat_rate_pending) fail("class 0 change committed at the reset of lane 2 with lane 6 still noted");
+  channel_reset_assert(6, 0.3);
+  repeat (10) @(negedge clk_core);
+  channel_reset_clean(6);
+  #(40.0);
+  channel_reset_release(6);
+  wait_commit(3000.0);
+  reg_expect(REG_RATE_TABLE, 32'hE7, 32'hFFFF_FFFF, "RATE_TABLE after class 0 to rate 3");
+  reg_expect(REG_FLUSH, 32'h44, 32'hFF, "FLUSH after the resets of lanes 2 and 6");
   for (int l = 0; l < LANES; l++) begin
     require_traffic(l, 20);
     if (straddles_checked[l] == 0) begin
@@ -671,9 +714,28 @@ task automatic check_all_registers(input logic [31:0] rate_table_value, input lo
   check_discard_registers();
 endtask
 
+// rate request with every gate closed, timed in core cycles of stat_rate_pending
+task automatic timed_rate_request(input int wear_class, input int rate, output int cycles);
+  for (int l = 0; l < LANES; l++) begin
+    wait_gate_closed(l, 2000.0);
+  end
+  rate_request(wear_class, rate, 1);
+  wait_commit(2000.0);
+  @(negedge clk_core);
+  if (pending_last_gates != 8'h00) begin
+    fail($sformatf("rate request of class %0d: stat_lane_active %h before the change, every gate must be closed",
+                   wear_class, pending_last_gates));
+  end
+  cycles = pending_last_cycles;
+  $display("INFO rate change of class %0d to rate %0d: stat_rate_pending high for %0d cycles", wear_class, rate,
+           cycles);
+endtask
+
 task automatic run_regs();
   logic [31:0] value;
   logic [7:0] unmapped [7] = '{8'h1C, 8'h60, 8'h64, 8'h7C, 8'h80, 8'hC0, 8'hFC};
+  int drained_cycles [3];
+  int excused_cycles;
   bench_start();
   for (int l = 0; l < LANES; l++) begin
     wait_gate_closed(l, 2000.0);
@@ -717,14 +779,11 @@ task automatic run_regs();
   reg_expect(REG_GATE_CTRL, 32'h1, 32'h1, "GATE_CTRL after writing 1");
 
   // rate requests without traffic commit at once, a request of the current rate too
-  rate_request(2, 1, 1);
-  wait_commit(2000.0);
+  timed_rate_request(2, 1, drained_cycles[0]);
   reg_expect(REG_RATE_TABLE, 32'hD4, 32'hFFFF_FFFF, "RATE_TABLE after class 2 to rate 1");
   reg_expect(REG_RATE_REQ, 32'h0000_0102, 32'hFFFF_FFFF, "RATE_REQ after class 2 to rate 1");
-  rate_request(2, 2, 1);
-  wait_commit(2000.0);
-  rate_request(3, 3, 1);
-  wait_commit(2000.0);
+  timed_rate_request(2, 2, drained_cycles[1]);
+  timed_rate_request(3, 3, drained_cycles[2]);
   reg_expect(REG_RATE_TABLE, 32'hE4, 32'hFFFF_FFFF, "RATE_TABLE after two more requests");
   reg_expect(REG_RATE_REQ, 32'h0000_0303, 32'hFFFF_FFFF, "RATE_REQ after class 3 to rate 3");
 
@@ -811,6 +870,35 @@ task automatic run_regs();
     fail("regs run: lanes 0 and 4 must each discard two descriptors and one sector");
   end
   check_all_registers(32'hE6, 32'h0200, 32'h0, 32'h0, "at the end");
+
+  // A change on drained lanes without open stripes must take exactly as long
+  // as one from which every lane is excused, because such a lane reports done
+  // throughout.
+  for (int l = 0; l < LANES; l++) begin
+    channel_reset_assert(l, 0.1);
+  end
+  repeat (10) @(negedge clk_core);
+  for (int l = 0; l < LANES; l++) begin
+    channel_reset_clean(l);
+  end
+  #(40.0);
+  for (int l = 0; l < LANES; l++) begin
+    channel_reset_release(l);
+  end
+  timed_rate_request(1, 2, excused_cycles);
+  reg_expect(REG_RATE_TABLE, 32'hEA, 32'hFFFF_FFFF, "RATE_TABLE after class 1 to rate 2 with every lane out of service");
+  for (int i = 0; i < 3; i++) begin
+    if (drained_cycles[i] != excused_cycles) begin
+      fail($sformatf("rate change %0d on drained lanes: stat_rate_pending high for %0d cycles, %0d with every lane out of service",
+                     i, drained_cycles[i], excused_cycles));
+    end
+  end
+  reg_expect(REG_FLUSH, 32'hFF, 32'hFF, "FLUSH after the resets of every lane");
+  reg_write_value(REG_FLUSH, 32'hFF);
+  for (int l = 0; l < LANES; l++) begin
+    out_of_service[l] = 0;
+  end
+  reg_expect(REG_FLUSH, 32'h0, 32'hFF, "FLUSH after returning every lane");
   report_counts();
 endtask
 
