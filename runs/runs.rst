@@ -153,3 +153,15 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (router)
      - 
      - t3_top_rebalanced.rst
+   * - T4
+     - e5bb823
+     - ple_top
+     - rebuilt from synthesis on R5's final views; GDS; clock report;
+       ``--only`` sign-off checks
+     - -13.6
+     - -14.7
+     - -8.5 (FF, scan input)
+     - 0
+     - 0 (router)
+     - 
+     - t4_top_on_r5.rst
