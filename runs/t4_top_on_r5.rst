@@ -102,3 +102,12 @@ beat skid (``g_lane[6].u_gearbox.read_word[4]`` to
 ``u_lane6/u_beat_skid.out_data[41]``), while the top reads the same inputs
 at -13.6 ps against the lane's timing view: the view is optimistic on them
 by tens of picoseconds, which makes it the first suspect for the next run.
+
+.. image:: ple_top_clock_trunk_t4.png
+   :alt: ple_top clock trunk of run T4: clk_core in red, the channel clocks in blue
+
+.. image:: ple_top_routed_t4.png
+   :alt: ple_top routed in run T4: lanes in blue, SRAMs in orange, top cells in green
+
+The clock trunk and the routed top of T4 (``scripts/layout_picture.py`` on
+``6_final.odb``).
