@@ -68,7 +68,7 @@ $(1)-pdn: $(1)-floorplan
 	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/4_pdn.tcl
 
 $(1)-place: $(1)-pdn
-	$(RUN) $(2) 5_place "flow/5_place.tcl $(COMMON) flow/reports.tcl flow/$(1)/settings.tcl $(5) sdc/$(1)_func.sdc $(2)/4_pdn.odb" "$(2)/5_place.odb" \
+	$(RUN) $(2) 5_place "flow/5_place.tcl $(COMMON) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/regions.tcl $(5) sdc/$(1)_func.sdc $(2)/4_pdn.odb" "$(2)/5_place.odb" \
 	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_place.tcl
 
 # Scan chains by location on the placed database

@@ -20,19 +20,30 @@ set_flow_dont_use
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 
-# Slew and capacitance, then setup and hold on the routed estimates, each
-# followed by legal places and the changed nets routed again
+# Repairs on the routed estimates, each followed by legal places and the
+# changed nets routed again
+proc reroute_changed {tag} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/grt_congestion_$tag.rpt
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+
 estimate_parasitics -global_routing
 report_corner_timing grt_before_repair $corners
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+reroute_changed design
 
+# Setup keeps the buffers of the electrical repair: with buffer removal,
+# run T4's setup repair took out 21 of them and left 23 slew pins
 estimate_parasitics -global_routing
 set_flow_dont_use 1
 if {[sta::worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
 if {[sta::worst_slack -min] < $hold_margin} {
@@ -40,9 +51,24 @@ if {[sta::worst_slack -min] < $hold_margin} {
 }
 set_case_analysis 0 [get_ports scan_en]
 set_flow_dont_use
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+reroute_changed timing
+
+# Slew and capacitance again on the new routes of the timing repair's
+# nets, until no pin is over its limit
+set electrical_report [open $reports/grt_electrical_passes.txt w]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set violations [electrical_violations]
+  puts $electrical_report "pass $pass: $violations slew, capacitance and fanout violations before repair"
+  if {!$violations} break
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
+  reroute_changed electrical_$pass
+}
+estimate_parasitics -global_routing
+set violations [electrical_violations]
+puts $electrical_report "end of stage: $violations slew, capacitance and fanout violations"
+close $electrical_report
+puts "grt: $violations slew, capacitance and fanout violations at the end of the stage"
 
 # Antennas: the kit's rules, and a diode if the level names one
 if {[info exists antenna_diode] && $antenna_diode ne ""} {

@@ -12,6 +12,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_flow_dont_use
 check_constraints floorplan
 
+# Regions of the level, found by query on the netlist
+source $flow_dir/$level/regions.tcl
+place_regions
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # A buffer at every port; scan_en is held by case analysis, which

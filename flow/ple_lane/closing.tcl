@@ -7,7 +7,9 @@ set clock_wire_layer M5
 # Buffers of the tree and its root
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_tree_options {-dont_use_dummy_load}
+# Leaf clusters at most 20 um across: with the builder's default of 50 um,
+# one BUFx12 drove eight drain registers over 46 um in run R5
+set clock_tree_options {-dont_use_dummy_load -sink_clustering_size 16 -sink_clustering_max_diameter 20}
 
 # Repair margins in ps. Setup on the extracted lane read 21 ps worse than
 # on the global routes, so setup is repaired with 25 ps to spare. Hold
