@@ -8,27 +8,61 @@
 # groups gets a chain that brings it to the latest group of its column.
 source $flow_dir/$level/clock_groups.tcl
 
-# The aim is the same clk_core insertion at every flop and SRAM once
-# extracted: 537 ps at SS, the middle of 480 to 595. The balance works on
-# placement estimates, which read the trunk slow: the flat clock report of
-# run T2 against its tree stage's report put the extracted arrivals 46 ps
-# below the estimate at the top's registers, 65 ps at the SRAM write clocks,
-# and 62 to 85 ps at the lane pins, lane by lane (routes from the gates to
-# the pins differ), while the lane's flops sat 256 ps on average behind the
-# lane pin. Each target below is the aim in estimate terms.
-set insertion_aim 537.0
+# Aims in extracted terms, at SS. The top's registers and SRAM write
+# clocks go to register_aim, low in the window of 480 to 595 ps. Each lane
+# pin is set so that the lane's earliest flop comes no earlier than the
+# latest of the top's registers that launch into it (its output stage), as
+# far as the lane's latest flop stays below lane_ceiling. The lane's own
+# insertion range is read from its timing view. The balance works on
+# placement estimates, which read the trunk slow: against the flat clock
+# report of run T4 the top's registers sat 46 ps below their estimate, the
+# SRAM write clocks 65 ps, and the lane pins 50 to 71 ps, lane by lane
+# (routes from the gates to the pins differ).
+set register_aim 510.0
+set lane_floor 485.0
+set lane_ceiling 590.0
 set register_offset 46.0
 set write_offset 65.0
-set lane_flop_latency 256.0
-set lane_pin_offsets {0 75.2 1 75.2 2 64.1 3 61.8 4 78.3 5 84.6 6 84.6 7 83.6}
-set register_insertion [expr {$insertion_aim + $register_offset}]
-set write_insertion [expr {$insertion_aim + $write_offset}]
+set lane_pin_offsets {0 70.0 1 67.0 2 50.5 3 56.2 4 64.4 5 64.0 6 68.3 7 71.1}
+set register_insertion [expr {$register_aim + $register_offset}]
+set write_insertion [expr {$register_aim + $write_offset}]
 set delay_step 20.0
-set lane_core_latency [lane_view_latency clk_core 200.0]
+lassign [lane_view_range clk_core] lane_core_early lane_core_late
 set lane_channel_latency [lane_view_latency ch_clk 150.0]
-set lane_pin_targets {}
-dict for {lane offset} $lane_pin_offsets {
-  dict set lane_pin_targets $lane [expr {$insertion_aim - $lane_flop_latency + $offset}]
+
+# Clock pins of the registers in each lane's output stage region
+set launch_pins {}
+dict for {lane inst} $clock_lanes {
+  set group [$block findGroup "[$inst getName]_stage"]
+  if {$group eq "NULL"} {
+    error "no output stage group for [$inst getName]"
+  }
+  set pins {}
+  foreach member [$group getInsts] {
+    if {[[$member getMaster] isSequential]} {
+      lappend pins "[$member getName]/CLK"
+    }
+  }
+  if {![llength $pins]} {
+    error "no register in the output stage of [$inst getName]"
+  }
+  dict set launch_pins $lane $pins
+}
+
+# Lane pin targets in estimate terms from the launching registers' latest
+# arrival
+proc lane_pin_targets {} {
+  global clock_lanes launch_pins register_offset lane_core_early lane_core_late lane_floor \
+    lane_ceiling lane_pin_offsets
+  set targets {}
+  dict for {lane inst} $clock_lanes {
+    lassign [arrival_range [dict get $launch_pins $lane] SS] early late
+    set launch [expr {$late - $register_offset}]
+    set pin [expr {max($launch, $lane_floor) - $lane_core_early}]
+    set pin [expr {min($pin, $lane_ceiling - $lane_core_late)}]
+    dict set targets $lane [expr {$pin + [dict get $lane_pin_offsets $lane]}]
+  }
+  return $targets
 }
 
 proc update_arrivals {} {
@@ -82,6 +116,7 @@ set write_count 0
 set read_count 0
 for {set round 0} {$round < 4} {incr round} {
   update_arrivals
+  set lane_pin_targets [lane_pin_targets]
   set lane_report {}
   dict for {lane inst} $clock_lanes {
     set arrival [mean_arrival [list "[$inst getName]/clk_core"]]

@@ -3,11 +3,9 @@
 # group, each lane's clock pins, and the slack of every regional gate's
 # enable. Needs the constraints of the built tree.
 
-# Internal latency of a lane clock from the lane's SS timing view, midway
-# between its earliest and latest register. A view of a lane without a tree
-# has the unbuffered clock pin's load and no usable latency; the planned
-# value stands in for it then.
-proc lane_view_latency {pin planned} {
+# Internal latency of a lane clock from the lane's SS timing view: its
+# earliest and latest register, and the load at the pin
+proc lane_view_range {pin} {
   set file $::env(LANE_VIEWS)/ple_lane_SS.lib
   set channel [open $file]
   set text [read $channel]
@@ -22,12 +20,20 @@ proc lane_view_latency {pin planned} {
       ![regexp min$pattern $body -> early] || ![regexp max$pattern $body -> late]} {
     error "no clock tree latency for $pin in $file"
   }
+  puts [format "lane view: %s internal latency %.1f to %.1f ps, %.1f fF at the pin" $pin $early $late $load]
+  return [list $early $late $load]
+}
+
+# Midway between the earliest and latest register. A view of a lane without
+# a tree has the unbuffered clock pin's load and no usable latency; the
+# planned value stands in for it then.
+proc lane_view_latency {pin planned} {
+  lassign [lane_view_range $pin] early late load
   set latency [expr {($early + $late) / 2}]
   if {$load > 20.0} {
-    puts [format "lane view: %s has %.1f fF at its pin and no tree, planned %.0f ps stands for its %.0f ps" $pin $load $planned $latency]
+    puts [format "lane view: %s has no tree, planned %.0f ps stands for its %.0f ps" $pin $planned $latency]
     return $planned
   }
-  puts [format "lane view: %s internal latency %.1f ps (%.1f to %.1f)" $pin $latency $early $late]
   return $latency
 }
 

@@ -87,3 +87,31 @@ proc after_clock_tree {} {
     write_clock_report $reports/cts_trunk.txt
   }
 }
+
+# Hold repair keeps more margin on the scan inputs that run straight into
+# the lanes: run T4 repaired them with 10 ps to spare at global route and
+# read -8.5 ps at FF once extracted, from scan_in into the lanes' ch_clk
+# chains. For the repair only, their minimum input delay goes below the
+# constraints' 0 ps by this much, so that delay cells go on these paths.
+set scan_hold_extra 25.0
+
+proc set_lane_scan_min {delay} {
+  for {set chain 0} {$chain < 72} {incr chain} {
+    set lane [expr {$chain / 9}]
+    set clock [expr {$chain % 9 == 8 ? "ch_clk$lane" : "clk_core"}]
+    set_input_delay {*}[at_mean_arrival $clock] -min $delay [get_ports "scan_in\[$chain\]"]
+  }
+}
+
+if {[info commands gate_repair_timing] eq ""} {
+  rename repair_timing gate_repair_timing
+  proc repair_timing {args} {
+    if {"-hold" ni $args} {
+      return [gate_repair_timing {*}$args]
+    }
+    set_lane_scan_min [expr {-$::scan_hold_extra}]
+    set code [catch {gate_repair_timing {*}$args} result options]
+    set_lane_scan_min 0
+    return -options $options $result
+  }
+}
