@@ -138,12 +138,10 @@ until the named runs confirm them.
    * - Regional gate enable, setup slack at SS (derived in the specification,
        section "Clock plan")
      - about 360 ps
-     - run T1 at global route: 389 to 420 ps (an estimate until the top is
-       routed)
+     - 301.6 to 367.0 ps, flat and extracted (top run T4 with lane run R5)
    * - Regional gate enable, hold slack at FF
      - about 190 ps
-     - run T1 at global route: 181 to 205 ps (an estimate until the top is
-       routed)
+     - 210.9 to 247.0 ps, flat and extracted (T4 with R5)
    * - SRAM write path, hold repair
      - about one hold buffer per SRAM input
      - placement, clock tree and hold repair of the top
@@ -156,7 +154,8 @@ until the named runs confirm them.
      - first synthesis of the lane
    * - ``clk_core`` insertion window of 480 to 595 ps
      - met only at SS, where the plan places it
-     - clock tree of both levels, latency reported at SS and FF
+     - 478.1 to 551.6 ps at SS, 1.9 ps under the floor at lanes 0 and 3, and
+       311.2 to 361.7 ps at FF, flat and extracted (T4 with R5)
 
 Second review
 -------------

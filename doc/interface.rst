@@ -4,9 +4,92 @@ Erigeron-PLE interface
 Erigeron-PLE takes host sectors and their descriptors on one core clock,
 lays every sector out into the codeword payloads of a four-plane flash stripe
 at the code rate of its die's wear class, and hands the laid-out words to eight
-flash channels, each on its own clock. This document gives what is seen at the
-ports and registers of the top level ``ple_top`` and of the hardened lane
-``ple_lane``, with every number that a testbench needs.
+flash channels, each on its own clock. The ports below are those of the top
+level ``ple_top``. The hardened lane ``ple_lane`` has its own, listed at the
+end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Section
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1, 1
+     -
+     - Clocks and resets
+   * - ``ch_clk``, ``rst_ch_n``
+     - in
+     - 8, 8
+     -
+     - Clocks and resets
+   * - ``cfg_clk``, ``rst_cfg_n``
+     - in
+     - 1, 1
+     -
+     - Clocks and resets
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tdest``
+     - in
+     - 256, 1, 1, 3
+     - ``clk_core``
+     - Sector ingress
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - Sector ingress
+   * - ``desc_data``, ``desc_valid``
+     - in
+     - 64, 1
+     - ``clk_core``
+     - Descriptors
+   * - ``desc_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - Descriptors
+   * - ``stat_lane_ready``, ``stat_desc_ready``, ``stat_lane_active``,
+       ``stat_rate_pending``, ``stat_error``
+     - out
+     - 8, 8, 8, 1, 1
+     - ``clk_core``
+     - Status
+   * - ``chan_valid``, ``chan_data``, ``chan_keep``, ``chan_die``,
+       ``chan_cw``, ``chan_word``, ``chan_rate``, ``chan_first``,
+       ``chan_last``
+     - out
+     - 8, 512, 64, 16, 32, 80, 16, 8, 8
+     - ``ch_clk[i]``
+     - Channel outputs
+   * - ``chan_ready``
+     - in
+     - 8
+     - ``ch_clk[i]``
+     - Channel outputs
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - ``cfg_clk``
+     - Register port
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``cfg_clk``
+     - Register port
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 81
+     - shift mode
+     - Scan
+   * - ``scan_out``
+     - out
+     - 81
+     - shift mode
+     - Scan
 
 Clocks and resets
 -----------------
@@ -38,24 +121,35 @@ that it resets.
 What each reset does alone:
 
 * ``rst_core_n`` resets the whole core domain: ingress, router, gearboxes, rate
-  table (back to class c at rate c), rate-change controller, status and counters,
-  and every lane, including each lane's drain on ``ch_clk``. Lanes come back in
-  service. The core side of the register port keeps an acknowledge and read data
-  that it has already given, so a register access that is in progress completes.
-* ``rst_ch_n[i]`` resets lane i on both of its clocks and flushes everything the
-  top holds for lane i. After its release lane i is out of service: the top
+  table (back to class c at rate c), rate-change controller, status, counters,
+  ``FLUSH`` (to 0) and ``GATE_CTRL`` (to 1), and every lane, including each
+  lane's drain on ``ch_clk``. Every lane comes back in service. The core side
+  of the register port keeps an acknowledge and read data that it has already
+  given, so a register access that is in progress completes. An access that
+  reaches the core during the reset is made once the reset has ended.
+* ``rst_ch_n[i]`` resets lane i on both of its clocks and empties what the top
+  holds for lane i beyond its ingress stage. ``FLUSH`` bit i is set from the
+  start of the reset. After the release lane i is out of service: the top
   accepts and discards every descriptor and sector beat addressed to it, and
-  counts them, until firmware writes 1 to bit i of ``FLUSH``. The other seven
-  lanes and the top carry on undisturbed.
-* ``rst_cfg_n`` resets the cfg side of the register port only.
+  counts them, until firmware writes 1 to bit i of ``FLUSH``. The other lanes
+  and the top keep running, and the counters keep their values.
+* ``rst_cfg_n`` resets the cfg side of the register port only. ``reg_ack`` and
+  ``reg_rdata`` are 0 during the reset. An access in progress takes effect in
+  the core once or not at all, and the order is free.
 
 No port accepts a transfer while the logic behind it is in reset. While lane i is
-in reset, ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low. A
-descriptor or beat addressed to lane i can still enter the registered ingress
-stage, since its ready output cannot depend on the address of the transfer that
-follows; it then waits there, holding the shared stream, and moves on once the
-reset has ended. ``s_axis_tready`` and ``desc_ready`` are low while
-the core domain is in reset.
+in reset, ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low.
+``s_axis_tready`` and ``desc_ready`` are low while the core domain is in
+reset. Their ready outputs are registered and can't depend on the address of
+the next transfer, so each stream's two-entry ingress stage can still take a
+transfer for lane i, and one more behind it, during lane i's reset. The
+transfer for lane i waits at the head of the ingress stage and holds the
+shared stream until the reset ends. It is then discarded and counted, because
+the lane is out of service.
+
+A channel reset that is still asserted when the core reset ends is taken as
+part of the core reset. ``FLUSH`` bit i stays 0 and lane i is in service
+after the release, so the resets may be released in any order at power-up.
 
 Data format
 -----------
@@ -180,19 +274,23 @@ Sector ingress (``s_axis_``)
 AXI4-Stream, 256 bits, on ``clk_core``. Byte k of the stream is
 ``tdata[8k+7:8k]``. ``tdest`` names the lane. A sector is 16 beats (512 bytes)
 or 128 beats (4 KiB), with ``tlast`` on its last beat. Beats of sectors for
-different lanes may interleave beat by beat; the beats for one lane form its
-sectors one after the other. The n-th sector sent to lane i belongs to the n-th
-descriptor accepted for lane i, and may arrive before or after it.
+different lanes may interleave beat by beat, and the beats for one lane form
+its sectors one after the other. The n-th sector sent to lane i belongs to the
+n-th descriptor accepted for lane i. The two streams are independent, so a
+sector may arrive before its descriptor or after it, and both may be accepted
+at the same edge.
 
-``s_axis_tready`` is registered. It is low only during core reset, or when the
-beat at the head of the ingress is addressed to a lane that has no room.
+``s_axis_tready`` is registered. It is low during core reset, and when both
+entries of the ingress stage are full. That happens only while the beat at the
+head waits for a lane that has no room or is in reset.
 
 ``stat_lane_ready[i]`` is high while the top can take at least four more beats
-for lane i. A host that presents a beat for lane i only at clock edges where it
-samples ``stat_lane_ready[i]`` high never sees ``s_axis_tready`` low outside
-reset.
+for lane i, and while lane i is out of service. A host that presents a beat for
+lane i only at clock edges where it samples ``stat_lane_ready[i]`` high never
+sees ``s_axis_tready`` low, except during a core reset or a channel reset (see
+"Clocks and resets").
 
-Framing: the lane expects 16 or 128 beats as the descriptor's size says. If
+The lane expects 16 or 128 beats, as the descriptor's size says. If
 ``tlast`` comes early, the rest of the sector is filled with zero bytes. If it
 does not come on the last beat, the following beats up to and including the next
 ``tlast`` are discarded. In both cases the record's framing bit is set and the
@@ -201,11 +299,12 @@ lane's framing error counter counts one.
 Descriptors (``desc_``)
 -----------------------
 
-64-bit valid/ready on ``clk_core``; ``desc_ready`` is registered.
-``stat_desc_ready[i]`` is high while the top can take at least four more
-descriptors for lane i. A host that presents a descriptor for lane i only at
-clock edges where it samples ``stat_desc_ready[i]`` high never sees
-``desc_ready`` low outside reset. Each lane's queue holds 32 descriptors.
+64-bit valid/ready on ``clk_core``, with ``desc_ready`` registered. Each
+lane's queue holds 32 descriptors. ``stat_desc_ready[i]`` is high while the
+top can take at least four more descriptors for lane i, and while lane i is out
+of service. A host that presents a descriptor for lane i only at clock edges
+where it samples ``stat_desc_ready[i]`` high never sees ``desc_ready`` low,
+except during a core reset or a channel reset.
 
 Status (``stat_``)
 ------------------
@@ -222,28 +321,31 @@ All status outputs are registered on ``clk_core``.
    * - ``stat_desc_ready[7:0]``
      - Lane i can take four more descriptors.
    * - ``stat_lane_active[7:0]``
-     - Lane i's regional clock gate is open in this cycle.
+     - Lane i's regional clock gate passes the edge that ends this cycle.
+       High during core reset.
    * - ``stat_rate_pending``
      - A rate change is pending.
    * - ``stat_error``
      - Any sticky bit of ``STATUS`` is set.
 
-Clock gating: the top stops lane i's clock while lane i is idle and nothing is
-held for it. If a descriptor or beat for lane i is accepted at the top's ports at
-rising edge t, ``stat_lane_active[i]`` is high from edge t+4 at the latest (the
-value that it takes at that edge) and
-stays high until the lane is idle again. The gate is open while either of the
-lane's resets is asserted and for at least four cycles after its release, and
-while a rate change is pending. ``scan_en`` opens every gate.
+The top stops lane i's clock while lane i is idle and nothing is held for it.
+If a descriptor or beat for lane i is accepted at the top's ports at rising
+edge t, ``stat_lane_active[i]`` is high from edge t+4 at the latest (the value
+that it takes at that edge). It stays high until the lane is idle with nothing
+held for it, and for at least seven cycles more. The gate is also open while
+either of the lane's resets is asserted and for at least four cycles after its
+release, while a rate change is pending, and while ``GATE_CTRL`` bit 0 is 0.
+``scan_en`` opens every gate.
 
 Channel outputs (``chan_``)
 ---------------------------
 
-Eight 64-bit valid/ready channels; channel i is on ``ch_clk[i]`` and uses bits
+Eight 64-bit valid/ready channels. Channel i is on ``ch_clk[i]`` and uses bits
 ``[i*W +: W]`` of each vector of width 8W. A beat transfers when
 ``chan_valid[i]`` and ``chan_ready[i]`` are both high at a rising edge of
 ``ch_clk[i]``. ``chan_valid`` stays high, with every field unchanged, until the
-beat transfers.
+beat transfers or a reset of the lane begins. A reset withdraws the beat and
+cuts the sector short.
 
 Every sector leaves its lane as one burst of ring words, 67 for 512 bytes and
 515 for 4 KiB, in descriptor order. Word k of the burst carries bytes
@@ -277,28 +379,38 @@ footprint starts at an odd 4-byte unit and 0 otherwise.
      - Rate index of the stripe that holds this word.
    * - ``chan_first``
      - 1
-     - First word of the sector.
+     - First word of the sector, 0 while ``chan_valid`` is low.
    * - ``chan_last``
      - 1
-     - Last word of the sector.
+     - Last word of the sector, 0 while ``chan_valid`` is low.
 
-The word positions follow from the layout: the first word is 8-byte word
-``start_units / 2`` of the stripe. Each following word is the next 8-byte word;
-after word P/8 - 1 of a codeword comes word 0 of the next, and after codeword 15
-comes codeword 0 of the die's next stripe, at that stripe's rate.
+The word positions follow from the layout. The first word is 8-byte word
+``start_units / 2`` of the stripe, and each following word is the next 8-byte
+word. After word P/8 - 1 of a codeword comes word 0 of the next, and after
+codeword 15 comes codeword 0 of the die's next stripe, at that stripe's rate.
 
 Register port (``reg_``)
 ------------------------
 
-A four-phase request/acknowledge on ``cfg_clk``. The host drives ``reg_addr``,
-``reg_write`` and ``reg_wdata``, then raises ``reg_req`` and holds all four
-until it sees ``reg_ack`` high. ``reg_rdata`` is valid while ``reg_ack`` is high.
-The host then lowers ``reg_req``, and ``reg_ack`` falls some cycles later. A new
-request may start once ``reg_ack`` is low. An access takes effect in the core
-domain once, between the rise of ``reg_req`` and the rise of ``reg_ack``; one
-that arrives during core reset waits for the reset to end. Addresses are byte
-addresses of 32-bit registers. An address that is not a multiple of 4 is
-unmapped. Unmapped addresses read 0 and ignore writes.
+A four-phase request and acknowledge on ``cfg_clk``. The host drives
+``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises ``reg_req`` and
+holds all four until it sees ``reg_ack`` high. The host then lowers
+``reg_req``, and ``reg_ack`` falls two ``cfg_clk`` edges after the edge that
+samples ``reg_req`` low. A new request may start once ``reg_ack`` is low.
+``reg_rdata`` is valid while ``reg_ack`` is high and keeps its value until
+the next access or ``rst_cfg_n``.
+
+An access takes effect in the core domain once, in one core cycle between the
+rise of ``reg_req`` and the rise of ``reg_ack``. One that arrives during a core
+reset waits for the reset to end. A read returns the register as it stands in
+that cycle, and an update in the same cycle shows in the next read. A write
+also returns in ``reg_rdata`` the register's value from before the write. For
+example, a write to ``LANE_ERRORS[i]`` returns both counts and clears them.
+
+Addresses are byte addresses of 32-bit registers. An address that is not a
+multiple of 4 is unmapped. Unmapped addresses read 0 and ignore writes, and so
+do the read-only registers. Write data bits above a register's fields are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -319,17 +431,20 @@ unmapped. Unmapped addresses read 0 and ignore writes.
      - ``RATE_REQ``
      - RW
      - Write: bits 1:0 class, bits 9:8 new rate index, which requests the change.
-       Read: bit 31 pending, bits 9:8 and 1:0 of the last accepted request.
+       Read: bit 31 pending, bits 9:8 and 1:0 of the last accepted request
+       (0 after reset).
    * - 0x0C
      - ``STATUS``
      - RW1C
      - Bit 0 request refused, bit 1 descriptor error seen, bit 2 framing error
-       seen (all sticky, write 1 to clear); bit 8 rate change pending (RO).
+       seen, all sticky and cleared by writing 1. Bit 8 rate change pending
+       (RO).
    * - 0x10
      - ``FLUSH``
      - RW1C
-     - Bit i: lane i is out of service after a channel reset. Write 1 to return it
-       to service.
+     - Bit i: lane i is out of service after a channel reset, set from the
+       start of the reset. Writing 1 after the reset has ended returns the lane
+       to service. A write during the reset has no effect.
    * - 0x14
      - ``GATE_CTRL``
      - RW
@@ -338,35 +453,50 @@ unmapped. Unmapped addresses read 0 and ignore writes.
    * - 0x18
      - ``LANE_STATE``
      - RO
-     - Bits 7:0 lane idle, 15:8 gate open, 23:16 lane in reset.
+     - Bits 7:0 lane idle, 15:8 gate open (as ``stat_lane_active``), 23:16
+       lane in reset (its channel reset as the top sees it, or its core side
+       still in reset).
    * - 0x20 + 4i
      - ``LANE_ERRORS[i]``
-     - RO, write clears
-     - Bits 15:0 descriptor errors, 31:16 framing errors of lane i, saturating.
+     - RO, a write of any value clears both fields
+     - Bits 15:0 descriptor errors, 31:16 framing errors of lane i, saturating
+       at 0xFFFF.
    * - 0x40 + 4i
      - ``LANE_DISCARDS[i]``
-     - RO, write clears
+     - RO, a write of any value clears both fields
      - Bits 15:0 descriptors, 31:16 sectors discarded while lane i was out of
-       service, saturating.
+       service, saturating at 0xFFFF. A sector counts with its ``tlast`` beat.
 
 Rate change
 -----------
 
-A write to ``RATE_REQ`` while no change is pending accepts the request. Every
-lane then notes which of its dies have an open stripe of that class whose rate is
-fixed. The request commits once every lane reports that each noted stripe is
-complete and its last word has left the ring. A lane counts a stripe complete
-when the sector that fills it, or straddles out of it, has been written to the
-ring whole, so the commit follows the last word of that sector. A lane that is in reset or out of
-service counts as done and drops its notes. Until the commit, new stripes of
-that class still open at the old rate. At the commit ``RATE_TABLE`` changes and
-every lane lays out again, at the new rate, the queued descriptors that the
-aligner has not yet taken. A stripe whose rate was fixed before the commit keeps
-it.
+A write to ``RATE_REQ`` while no change is pending accepts the request, and
+``stat_rate_pending`` rises. Every lane then notes which of its dies have an
+open stripe of that class whose rate is fixed. A lane counts a noted stripe
+complete once its aligner has taken the descriptor that fills the stripe or
+straddles out of it. It reports done once every word of the sectors taken by
+then has been read from the ring. The request commits once every lane has
+reported done, and at that edge ``RATE_TABLE`` changes and
+``stat_rate_pending`` falls. Up to four words already read from the ring
+can still wait at ``chan_``, because the commit does not wait for the channel.
 
-A write to ``RATE_REQ`` while a change is pending is refused: it changes nothing
-and sets ``STATUS`` bit 0. A write of a class's current rate is handled like any
-other request.
+A lane that is in reset or out of service counts as done and drops its notes,
+and a lane returned to service during a change has no notes. A noted stripe is
+completed only by traffic for its die, so a die that gets no more
+descriptors keeps the change pending until the host completes the stripe.
+
+Until the commit, new stripes of that class still open at the old rate. At the
+commit every lane lays out again, at the new rate, the queued descriptors that
+its aligner has not yet taken, and a stripe whose rate was fixed before the
+commit keeps it. Whether a descriptor that is queued in a lane at the commit is
+taken before the commit or after it is not visible at the ports, and the order
+is free. Record word 1 (bits 35:32) and ``chan_rate`` show which rate its
+stripes got. A descriptor accepted at ``desc_`` from the commit edge on gets
+the new rate for every stripe that it opens.
+
+A write to ``RATE_REQ`` while a change is pending is refused. It changes
+nothing and sets ``STATUS`` bit 0. A write of a class's current rate is handled
+like any other request.
 
 Events that meet
 ----------------
@@ -376,20 +506,68 @@ Events that meet
 
    * - Case
      - Outcome
-   * - ``RATE_REQ`` written while a change is pending, for any class.
-     - Refused, ``STATUS`` bit 0 set.
+   * - ``RATE_REQ`` written close to a commit.
+     - Refused if the access comes before the commit edge, else accepted. The
+       order is free, and ``STATUS`` bit 0 and ``RATE_REQ`` bit 31 show the
+       outcome.
+   * - A rate commit while descriptors are queued in a lane.
+     - Those taken before the commit, or in the lane's cycle of the commit,
+       keep their layout. The others are laid out again. Which is which is
+       free (see "Rate change").
    * - Two lanes report done in the same cycle.
-     - Both count; the commit follows once all eight are done.
+     - Both count, and the commit follows once all eight are done.
    * - A lane enters reset while a change is pending.
      - It counts as done from then on.
+   * - A lane is returned to service while a change is pending.
+     - It has no notes and counts as done.
+   * - A descriptor and a sector beat for one lane arrive at the same edge.
+     - Each is accepted as its own ready output says. Their paths are
+       independent.
    * - A descriptor for lane i is accepted in the cycle its gate closes.
-     - The gate opens again; the wake rule holds from that cycle.
+     - The gate opens again, and the wake rule holds from that cycle.
+   * - Lane i is reset while the other lanes run.
+     - The other lanes run on. A transfer for lane i already in an ingress
+       stage holds that stream until lane i's reset ends, and is then
+       discarded.
+   * - ``rst_core_n`` asserts while ``rst_ch_n[i]`` is asserted.
+     - If the channel reset still holds when the core reset ends, lane i comes
+       back in service with ``FLUSH`` bit i at 0. If not, lane i is in
+       service too, because the core reset clears ``FLUSH``.
+   * - ``rst_core_n`` asserts during a register access.
+     - An acknowledge already given stays, and the access completes. An access
+       not yet made is made after the reset.
+   * - ``rst_cfg_n`` asserts during a register access.
+     - The access takes effect once or not at all, and the order is free.
+       ``reg_ack`` stays low, and a new access after the release waits until
+       the core has dropped its acknowledge.
    * - ``FLUSH`` bit i written while lane i is still in reset.
-     - No effect; the bit is set again at the release.
+     - No effect. The bit stays set.
+   * - ``FLUSH`` bit i written while transfers for lane i arrive.
+     - Each is discarded or delivered, and the order is free. Firmware holds
+       lane i's traffic from before the write until ``reg_ack``.
+   * - ``GATE_CTRL`` bit 0 written 0.
+     - ``stat_lane_active`` is all ones by the time ``reg_ack`` rises.
    * - A counter register is written in the cycle it counts.
      - The write wins and the count of that cycle is lost.
    * - A sticky ``STATUS`` bit is cleared in the cycle it is set again.
      - The bit stays set.
+   * - A register is read in the cycle it changes.
+     - The read returns the value from before the change.
+   * - A ring word is written and read at once.
+     - Never happens. The drain reads a word only after the write pointer that
+       covers it has crossed, and the write side writes a word again only after
+       the read pointer has crossed back.
+
+Scan
+----
+
+``scan_en`` is 0 in function mode. With ``scan_en`` at 1 every regional gate is
+open and every scan flop shifts from ``scan_in[c]`` toward ``scan_out[c]`` at
+100 MHz. Lane i's chains are 9i to 9i+7 on ``clk_core`` and 9i+8 on
+``ch_clk[i]``, the top's own are 72 to 79 on ``clk_core`` and 80 on
+``cfg_clk``. The flops have only an inverted output, so a chain of odd length
+shifts out the inverse of what went in. Chain lengths are in the
+*Erigeron-PLE integration notes*, section "Scan".
 
 Lane ports
 ----------
@@ -410,28 +588,30 @@ Lane ports
      - Chains 0 to 7 on ``clk_core``, chain 8 on ``ch_clk``.
    * - Sector beats
      - ``sec_valid``, ``sec_ready``, ``sec_data[63:0]``, ``sec_last``
-     - Byte order as the stream; ``sec_last`` on the last beat of a sector.
+     - Byte order as the stream, ``sec_last`` on the last beat of a sector.
    * - Descriptors
      - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``
      - ``desc_ready`` registered.
    * - Rate
      - ``rate_table[7:0]``, ``rate_req``, ``rate_req_class[1:0]``,
        ``rate_commit``, ``lane_rate_done``
-     - ``rate_req`` and ``rate_commit`` are one-cycle pulses; the new table
-       arrives in the cycle of ``rate_commit``. ``lane_rate_done`` reflects a
-       request from the third edge after ``rate_req`` is sampled, and is high
-       after reset.
+     - ``rate_req`` and ``rate_commit`` are one-cycle pulses, and the new
+       table arrives in the cycle of ``rate_commit``. ``lane_rate_done``
+       reflects a request from the third edge after ``rate_req`` is sampled,
+       and is high after reset.
    * - Lane status
      - ``lane_idle``, ``lane_in_reset``, ``lane_desc_err``, ``lane_frame_err``
-     - The last two pulse once per descriptor taken by the aligner.
+     - ``lane_desc_err`` and ``lane_frame_err`` pulse for one cycle for each
+       sector whose record carries the flag, as record word 1 is written.
    * - Ring write
      - ``sram_wdata[63:0]``, ``sram_wen[3:0]``, ``sram_waddr[27:0]``,
        ``sram_wmask[31:0]``
-     - One rotated data word shared by the banks; bank b has its own enable,
+     - One rotated data word shared by the banks. Bank b has its own enable,
        7-bit row address ``[7b +: 7]`` and byte mask ``[8b +: 8]``.
    * - Ring read
      - ``sram_ren[3:0]``, ``sram_raddr[27:0]``, ``sram_rdata[255:0]``
-     - On ``ch_clk``; data one cycle after the enable.
+     - On ``ch_clk``, data one cycle after the enable. The four row fields of
+       ``sram_raddr`` are equal.
    * - Channel
      - ``chan_*``
      - As above, for one channel.

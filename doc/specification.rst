@@ -7,10 +7,10 @@ record and CRC into the codeword payloads of a four-plane flash stripe at the
 code rate of its die's wear class, and hands the laid-out words to eight flash
 channels. It is built in ASAP7 for a 1.125 GHz core clock as eight copies of one
 hardened lane (``ple_lane``, instances ``u_lane0`` to ``u_lane7``) under a top
-level (``ple_top``), about 207,000 cells and 32 SRAMs in all. What is seen at
-the ports and registers is given in the *Erigeron-PLE interface*. This document
-describes how the design produces it, and how it is clocked, placed, powered and
-verified.
+level (``ple_top``). Once routed it has 252,654 cells and 32 SRAMs in all
+(runs R5 and T4), against about 207,000 cells planned. What is seen at the
+ports and registers is given in the *Erigeron-PLE interface*, and what the chip
+needs to place and connect it in the *Erigeron-PLE integration notes*.
 
 Design and data flow
 --------------------
@@ -170,20 +170,24 @@ error.
 Lane
 ----
 
-A lane has four units on ``clk_core`` and a drain on ``ch_clk``. The cell
-estimate below is the one the floorplan is derived from, and the first synthesis
-replaces it.
+A lane has four units on ``clk_core`` and a drain on ``ch_clk``. The plan's
+floorplan was derived from the cell estimate below. The synthesis of run R5
+counts the units by module before the netlist is flattened, and the flattened
+lane has 24,720 cells. The queue came out larger than planned and the aligner
+smaller, and the floorplan now follows the synthesis (see "Floorplan").
 
-==================================  ==============================  ===========
-Unit                                Module                          Cells
-                                                                    (estimate)
-==================================  ==============================  ===========
-Descriptor queue and die contexts   ``ple_desc_queue``              6,000
-Layout unit, window 8               ``ple_layout``                  10,000
-Aligner and CRC                     ``ple_aligner``                 4,000
-Ring write side, tags, drain        ``ple_ring_wr``, ``ple_drain``  3,000
-Reset, gating, port registers       ``ple_lane``                    1,000
-==================================  ==============================  ===========
+==================================  ==============================  ========  ==========
+Unit                                Module                          Estimate  Synthesis
+                                                                              (R5)
+==================================  ==============================  ========  ==========
+Descriptor queue and die contexts   ``ple_desc_queue``              6,000     8,847
+Layout unit, window 8               ``ple_layout`` and its eight    10,000    9,665
+                                    ``ple_layout_slot``
+Aligner and CRC                     ``ple_aligner``, ``ple_crc64``  4,000     1,843
+Ring write side, tags, drain        ``ple_ring_wr``, ``ple_drain``  3,000     4,744
+Reset, gating, port registers       ``ple_lane``                    1,000     971
+Lane                                                                24,000    26,070
+==================================  ==============================  ========  ==========
 
 Descriptor queue
 ~~~~~~~~~~~~~~~~
@@ -364,9 +368,9 @@ Rate-change answer, idle and gating
 After a ``rate_req`` the queue notes the dies whose committed context has an
 open stripe (opened and not full) of the requested class. The lane drops
 ``lane_rate_done`` if it noted any. Once a descriptor that reaches the end of
-each noted stripe has been taken and all words of the sectors taken so far have
-been written, the lane latches its ring write pointer. ``lane_rate_done`` rises
-when the synchronized read pointer reaches the latched pointer. It reflects the
+each noted stripe has been taken, the lane latches the ring position just past
+the last word of every sector taken so far. ``lane_rate_done`` rises when the
+synchronized read pointer reaches the latched position. It reflects the
 request from the third edge after ``rate_req`` is sampled at the lane port, and
 ``rate_commit`` returns it to the idle state, which is high.
 
@@ -378,8 +382,8 @@ state.
 At least 85% of the lane's ``clk_core`` flops sit behind ``ple_clock_gate``
 instances, grouped by load enable (queue entries, layout stages, aligner data
 registers, ring write registers). The queue entries alone hold 32 x 110 = 3,520
-bits, and they are the figure most likely to move the lane's flop count when the
-first synthesis is read.
+bits, and the lane has 6,402 scan flops in all (R5), against about 4,700 in the
+first estimate.
 
 Top level
 ---------
@@ -403,24 +407,49 @@ Credit-based distribution and gearboxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline carries one beat and one descriptor a cycle, each with its lane
-number, through two register stages to each gearbox whatever its distance, so
+number, from the ingress skid through one register stage (one for the west
+half, one for the east) into each gearbox whatever its distance, so
 all lanes see the same latency. An entry in the pipeline already holds a credit,
 so the pipeline never stalls and no ready signal crosses the die. Credits return
-through two stages as well.
+through a register at each gearbox into the credit counters at the ingress.
 
-Gearbox i holds five 256-bit entries and unloads one at a time as four 64-bit
-beats on the lane's ``sec_`` port, bytes 0 to 7 first, with ``sec_last`` on the
-fourth beat of a ``tlast`` beat. Beside it, a four-entry buffer feeds the lane's
-``desc_`` port. An entry's credit returns when its last beat is accepted by the
-lane. The ready status below needs four free entries, and the fifth lets the
-host send a burst of four while one beat is still being unloaded. At worst a
-lane gets a burst of four beats (16 words) each time its status returns, about
+Gearbox i unloads one 256-bit entry at a time as four 64-bit beats on the
+lane's ``sec_`` port, bytes 0 to 7 first, with ``sec_last`` on the fourth beat
+of a ``tlast`` beat. Beside it, a four-entry buffer feeds the lane's ``desc_``
+port. An entry's credit returns when its last beat is accepted by the lane.
+
+The gearbox depth follows from the status margin in "Ready status" below. A
+host that follows ``stat_lane_ready[i]`` can have four beats in flight when it
+sees the status fall, so the status falls while four entries are still free.
+One more entry lets the host send a burst of four while the previous beat is
+still being unloaded, so the gearbox holds 4 + 1 = 5 entries. At worst a lane
+then gets a burst of four beats (16 words) each time its status returns, about
 26 cycles apart (16 to unload and about 10 for the credits to return and the
 host to respond). That is 0.6 words a cycle against the 0.4 words a cycle that
-its channel drains, and the ring absorbs the gaps. The buffers hold about 12,000
-bits (8 x 5 x 257 for beats and 8 x 4 x 61 for descriptors, whose lane field is
-not kept), close to the top's 15,000-cell estimate in flops alone. The first
-synthesis of the top is expected to come out well above that estimate.
+its channel drains, and the ring absorbs the gaps. The descriptor buffer holds
+just the margin of four, because a lane uses at most one descriptor in 67
+cycles.
+
+The buffers hold 8 x 5 x 257 = 10,280 bits of beats and 8 x 4 x 61 = 1,952
+bits of descriptors, whose lane field is not kept. These 12,232 flops alone
+are close to the plan's estimate of 15,000 cells for the whole top, and each
+gearbox also reads its 20 words through a 64-bit AND-OR multiplexer. The top
+therefore came out at 29,376 cells at synthesis (P1) against that estimate,
+within the limit of 30,000, and at 39,854 cells once routed with the clock
+trunk, its taps and the hold buffers (T4). The parts below are counted by
+module in T4's synthesis, before flattening.
+
+================================================  ===========================
+Part                                              Cells (T4 synthesis)
+================================================  ===========================
+Gearboxes (each 1,312 flops and 991 other cells)  8 x 2,303 = 18,424
+Descriptor buffers                                8 x 456 or 457 = 3,654
+Status, register map and counters                 2,887
+Ingress skid                                      1,538
+Descriptor skid                                   729
+Pipeline stages, rate and clock controllers,      about 2,200
+register port, regional gates, synchronizers
+================================================  ===========================
 
 Ready status
 ~~~~~~~~~~~~
@@ -430,7 +459,8 @@ beats for lane i after all beats accepted up to the start of that cycle. It
 therefore falls while the lane can still absorb the four beats that a host
 following the status can have in flight when it sees the fall.
 ``stat_desc_ready[i]`` does the same for descriptors. Both are low while lane i
-is in reset.
+is in reset, and high while it is out of service, since its transfers are then
+dropped.
 
 A host that ignores the status can block both streams, for instance when the
 head beat waits for lane 1, which needs its next descriptor, and that descriptor
@@ -482,9 +512,9 @@ Edge   Event
 =====  =========================================================================
 t      Transfer accepted into the skid, held flag of lane i set.
 t+1    Wake request registered near the controller.
-t+2    Enable flop set.
-t+3    First edge passed by the gate. ``stat_lane_active[i]``, a registered copy
-       of the enable, is high from here (the limit is t+4).
+t+2    Enable flop set. ``stat_lane_active[i]``, loaded from the same request
+       beside it, is high from here (the interface's limit is t+4).
+t+3    First edge passed by the gate.
 t+4    Earliest transfer into the lane.
 =====  =========================================================================
 
@@ -586,13 +616,16 @@ at the ports is in the *Erigeron-PLE interface*, section "Clocks and resets".
 
 ``rst_ch_n[i]``
    Resets lane i on both clocks. The top drops what it holds for lane i in the
-   pipeline, gearbox i and descriptor buffer i, returns lane i's credits to four
-   and ignores credits that return during the reset. It keeps
+   pipeline, gearbox i and descriptor buffer i, sets lane i's credits back to
+   the buffer depths (five beats and four descriptors) and ignores credits that
+   return during the reset. It keeps
    ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` low, holds ``FLUSH`` bit i
    set, and takes lane i as done for a pending rate change. After the release
    lane i is out of service until firmware writes bit i of ``FLUSH``, which gives
    the host a clean restart at a descriptor and sector boundary. The other lanes
-   and the top carry on, and the counters keep their values.
+   and the top carry on, and the counters keep their values. A channel reset
+   that is still asserted when the core reset ends counts as part of it, and
+   leaves the lane in service.
 
 ``rst_cfg_n``
    Resets the cfg side of the register port. The core side sees the request
@@ -635,7 +668,7 @@ The ``clk_core`` insertion delay must lie between 480 and 595 ps at all flops an
 macro pins, with 100 ps of skew, and the eight lane clock pins must match within
 20 ps. The window is met at SS, where the neighbouring blocks are matched, and is
 reported at FF too. ``clk_core`` enters at the north centre. A balanced trunk (an
-H-tree on M6 and M7 with double width and spacing) reaches eight taps, one above
+H-tree on M4 to M7 with double spacing) reaches eight taps, one above
 each lane column. At each tap sits the lane's regional gate. The gate output
 drives the lane's ``clk_core`` pin and, through a delay-matched branch, the write
 clocks of its four SRAMs. The top's own registers hang on ungated branches of
@@ -643,15 +676,22 @@ the same trunk. The tree is padded below the taps so that flops and macro pins
 land near 535 ps, the middle of the window, while the gates keep the early
 arrival of the taps.
 
-==========================================  =====================================
-Point (SS)                                  Arrival
-==========================================  =====================================
-Trunk taps and regional gate clock pins     about 200 ps
-Through the gate                            about 40 ps
-Gate to lane pin, with padding              about 95 ps, lane pin near 335 ps
-Inside the lane                             about 200 ps, flops near 535 ps
-SRAM write clocks and top flops             padded to about 535 ps
-==========================================  =====================================
+=======================================  ==============================  ==============================
+Point (SS)                               Plan                            Measured
+=======================================  ==============================  ==============================
+Trunk taps and regional gate clock pins  about 200 ps                    177.2 to 191.5 ps (T4)
+Through the gate                         about 40 ps                     29.5 to 35.3 ps (T4)
+Gate to lane pin, with padding           about 95 ps, lane pin near      lane pins 286.2 to 301.6 ps
+                                         335 ps                          (T4+R5)
+Inside the lane                          about 200 ps, flops near        191.4 to 282.4 ps (R5), flops
+                                         535 ps                          478.1 to 551.2 ps (T4+R5)
+SRAM write clocks                        padded to about 535 ps          522.3 to 549.9 ps (T4+R5)
+Top flops                                padded to about 535 ps          499.0 to 551.6 ps (T4+R5)
+=======================================  ==============================  ==============================
+
+The lane's own tree came out deeper than planned, so its pins sit earlier.
+T4+R5 is the flat timing of top run T4 with the netlist and parasitics of lane
+run R5.
 
 The gate enable is the tightest clock-to-clock path of the top. Its flop is
 clocked at about 535 ps and the gate at about 200 ps, so an enable launched at
@@ -679,8 +719,10 @@ near 535 ps over a short wire. Hold therefore governs it. About one hold
 buffer per SRAM write input is expected, and the macro band leaves room for them.
 
 Each ``ch_clk[i]`` enters at the south edge beside lane i. It feeds the lane's
-``ch_clk`` pin and, over the lane on M7, the read clocks of the lane's four
-SRAMs, delay-matched to the lane's internal tree. Its insertion delay is at most
+``ch_clk`` pin and, up the channel west of the lane through three repeaters, the
+read clocks of the lane's four SRAMs, delay-matched to the lane's internal tree.
+A branch over the lane on M7 was planned first, but global routing took it round
+the lane on M2 and M3 (run T1). Its insertion delay is at most
 450 ps with 80 ps of skew. The channel outputs are the lane's own registers, so
 the top has no ``ch_clk`` flops. ``cfg_clk`` stays in a small region at the west
 end.
@@ -708,40 +750,52 @@ Signal routing                           M1 to M6 in the lane, up to M7 at
 Floorplan
 ---------
 
-The sizes below are a first estimate derived from the cell counts, and they are
-revised after the first synthesis of both levels.
+Both outlines are computed by the flow from the cell area of the scan netlist,
+so they follow the design as it is synthesized. The plan's first estimate, a
+76 x 84 um lane and a 730 x 180 um top from 24,000 cells and about 4,700 scan
+flops a lane, was replaced at the first synthesis (run P1). The figures below
+are those of lane run R5 and top run T4.
 
-A lane is estimated at 24,000 cells with about 4,700 scan flops, which comes to
-about 3,260 um2 at the scan netlist. Repair, the clock tree and hold buffers add
-8 to 24%, and the plan allows about 3,700 um2. At 58% utilization that needs
-6,380 um2, so the lane is about 76 um wide and 84 um tall. Lanes sit at a pitch
-of about 86 um, which leaves 10 um channels between them against a limit of
-12 um.
+The lane has 24,720 cells and 6,402 scan flops, 4,217 um2 at the scan netlist
+(R5). We take that area 13% larger for repair, the clock tree and the hold
+buffers (the plan expected 8 to 24%) and size the core for 58% after routing,
+4,217 x 1.13 / 0.58 = 8,217 um2. The core keeps the plan's 84 to 76
+proportion, which gives 86.2 um of width. A 0.54 um margin and a snap to the
+0.432 um site and M5 track grid make the die 87.696 um wide, and the height
+that the area then needs, snapped to two rows, is 96.120 um. The routed lane
+fills 57.2% of its core (R5).
 
-The top is about 730 x 180 um, four to one. The eight lane pitches take 688 um,
-and about 21 um is left at each end for the edge channels and the register port.
-The height is the sum of the bands below, listed from south to north, plus
-about 6 um of margin.
+The lanes stand in a row with 10 um asked between them. Snapped to the 0.432 um
+grid, so that the lanes' pins meet the top's tracks, the pitch is 98.064 um and
+every channel is 10.368 um against the limit of 12 um (T4). The row is
+774.144 um wide, and a 25 um margin at each end for the edge channels and the
+register port, with the 1.08 um core margin, makes the die 823.824 um wide.
+The height comes from the 52% target. The 8 lanes (8 x 8,429 um2) and 32 SRAMs
+(32 x 281 um2) take 76,423 um2, and the top's cells take 7,044 um2 at the scan
+netlist (T4), counted 13% larger. The core then needs (76,423 + 7,960) / 0.52
+= 162,275 um2, which is 197.5 um over the 821.664 um core width, and the die is
+199.800 um tall, 4.1 to 1. The routed top fills 52.5% of its core with cells,
+taps and macros (T4).
 
-==============  ==========================================================  ======
-Band            Contents                                                    Height
-==============  ==========================================================  ======
-Lane row        eight lanes in channel order, all R0, at an 86 um pitch     84 um
-Macro band      four SRAMs (8.36 x 33.6 um) above each lane in two          40 um
-                mirrored pairs, each pair's pin edges facing a shared
-                routing channel with room for hold buffers
-Top logic       ingress and descriptor router at the centre, gearbox i      50 um
-                above lane i, rate table and controllers near the trunk
-                root, register port at the west end
-==============  ==========================================================  ======
+From south to north the die holds the bands below, with a 1.08 um core margin
+at each edge.
 
-Utilization at the top counts cells, taps and macros over the core. The lanes
-(8 x 6,384 um2) and the SRAMs (32 x 281 um2) come to about 60,100 um2, which is
-46% of 730 x 180 um. Reaching 52% needs about 8,300 um2 of top cells. The
-top's cells, with the gearbox and descriptor buffers and the hold buffers, are
-estimated at about 26,000 cells or 5,500 um2 (more than half of it in flops),
-which gives about 50%. After the first synthesis the outline is tightened by the
-height of the top-logic band and the end margins to reach 52%.
+================  ========================================================  ========  =================
+Band              Contents                                                  Height    y (um, T4)
+================  ========================================================  ========  =================
+Port buffers      the channel pins' buffers                                 4.32 um   1.08 to 5.40
+Lane row          eight lanes in channel order, all R0, at a 98.064 um      96.12 um  5.40 to 101.52
+                  pitch
+Macro band        four SRAMs (8.36 x 33.6 um) above each lane in two        33.60 um  103.68 to 137.28
+                  mirrored pairs, each pair's pin edges facing a shared
+                  8 um routing channel with room for hold buffers
+Top logic         ingress and descriptor router at the centre, gearbox i    59.28 um  139.44 to 198.72
+                  above lane i, rate table and controllers near the trunk
+                  root, register port at the west end
+================  ========================================================  ========  =================
+
+The bands are 2.16 um apart. The top-logic band is as tall as the utilization
+target asks, and never less than 30 um.
 
 Data flows from north to south. Beats and descriptors leave each gearbox through
 the routing channel of the macro band, enter the lane's north edge, go out again
@@ -752,9 +806,9 @@ edge as channel outputs.
 Level   North                                  South                        West
 ======  =====================================  ===========================  =================
 Lane    ``clk_core``, ``rst_core_n``, scan,    ``ch_clk``, ``rst_ch_n``,    none
-        ``sec_``, ``desc_``, ``rate_``,        ``chan_`` (about 95 pins)
-        ``lane_``, ``sram_`` (about 590 pins
-        on 76 um)
+        ``sec_``, ``desc_``, ``rate_``,        ``chan_`` (96 pins, R5)
+        ``lane_``, ``sram_`` (587 pins on
+        87.7 um, R5)
 Top     ``s_axis_``, ``desc_``, ``stat_``,     ``chan_`` of lane i,         ``reg_``,
         ``clk_core``, ``rst_core_n``, scan     ``ch_clk[i]`` and            ``cfg_clk``,
                                                ``rst_ch_n[i]`` beside       ``rst_cfg_n``
@@ -781,15 +835,19 @@ than the whole of the top straps.
 Each SRAM counts 2.5 mW, which is about 3.6 mA at 0.7 V, 14 mA for each lane
 column and 114 mA for all 32. These currents rest on a typical-only SRAM model
 and are estimates. The drop itself is measured with the workload's activity.
+The top's figure on record (1.87% in run T2, an estimate) feeds each supply net
+along the whole of its M9 straps, so the spread to the bump points is not in
+it yet.
 
 Scan
 ----
 
 Chains are stitched by clock domain and never mix domains. A lane has eight
-``clk_core`` chains (chains 0 to 7, about 560 flops each) and one ``ch_clk``
-chain (chain 8). The top has eight ``clk_core`` chains and one ``cfg_clk`` chain
-of its own, and lane i's chains appear at the top as chains 9i to 9i+8, followed
-by the top's. The reset synchronizers are not scan flops and are on no chain.
+``clk_core`` chains (chains 0 to 7, 732 or 733 flops each in run R5) and one
+``ch_clk`` chain (chain 8, 539 flops). The top has eight ``clk_core`` chains of
+its own (1,829 or 1,830 flops each in run T4) and one ``cfg_clk`` chain (58
+flops), and lane i's chains appear at the top as chains 9i to 9i+8, followed by
+the top's. The reset synchronizers are not scan flops and are on no chain.
 No chain ends on a synchronizer's first stage, because a scan output driven from
 that stage could carry a metastable value in function mode.
 

@@ -1,0 +1,580 @@
+Erigeron-PLE integration notes
+==============================
+
+``ple_top`` is one hard macro of 823.824 x 199.800 um in ASAP7. It takes
+host sectors and descriptors on ``clk_core`` at its north edge, lays them out
+in eight copies of the hardened lane ``ple_lane`` along its south edge, and
+drives eight flash channels, each on its own ``ch_clk[i]``, from pins below
+its lane. The register port on ``cfg_clk`` enters at the west edge. What the
+ports and registers do is given in the *Erigeron-PLE interface*.
+
+Layout figures are from the final database of run T4 (the top on the final
+views of lane run R5), the lane's from R5, and timing across the hierarchy
+from the flat run of T4 with R5's netlist and parasitics (T4+R5). The design
+is not signed off (see "Open misses").
+
+Outline and floorplan
+---------------------
+
+The die is 823.824 x 199.800 um with a 1.08 um core margin on every side.
+The width follows from the lane row and the height from 52% utilization,
+as the *Erigeron-PLE specification* derives in its section "Floorplan".
+From south to north the macro holds four bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Contents
+   * - Port buffers
+     - 1.08 to 5.40
+     - buffers of the channel pins
+   * - Lane row
+     - 5.40 to 101.52
+     - ``u_lane0`` to ``u_lane7``, all R0, at a pitch of 98.064 um
+   * - Macro band
+     - 103.68 to 137.28
+     - four ``fakeregfile_128x64`` above each lane, in two pairs whose pin
+       edges face an 8 um channel
+   * - Top logic
+     - 139.44 to 198.72
+     - ingress and descriptor router at the centre, gearbox i above lane i,
+       register port at the west end
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - x (um)
+     - Channel pins, x (um)
+     - ``ch_clk[i]``, ``rst_ch_n[i]``, x (um)
+   * - 0
+     - 25.056 to 112.752
+     - 55.4 to 81.8
+     - 68.0, 69.1
+   * - 1
+     - 123.120 to 210.816
+     - 154.6 to 180.9
+     - 166.3, 167.3
+   * - 2
+     - 221.184 to 308.880
+     - 251.8 to 278.2
+     - 264.1, 265.5
+   * - 3
+     - 319.248 to 406.944
+     - 350.3 to 376.9
+     - 362.4, 363.4
+   * - 4
+     - 417.312 to 505.008
+     - 447.6 to 474.1
+     - 460.2, 460.7
+   * - 5
+     - 515.376 to 603.072
+     - 546.9 to 573.9
+     - 558.4, 558.9
+   * - 6
+     - 613.440 to 701.136
+     - 644.1 to 671.0
+     - 656.7, 657.2
+   * - 7
+     - 711.504 to 799.200
+     - 741.2 to 768.1
+     - 754.5, 755.0
+
+The channels between lanes are 10.368 um wide (T4).
+
+Pins
+----
+
+Signal pins sit on three edges, at least 0.5 um apart and at least 2 um from
+the corners. The east edge has no pins. North and south pins are on M3 and
+M5, west pins on M4. The positions below are pin centres in the final
+database of T4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position (um)
+   * - north
+     - ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 35 and 72
+       to 80
+     - M3, M5
+     - x 98.8 to 247.0
+   * - north
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``,
+       ``s_axis_tlast``, ``s_axis_tdest``
+     - M3, M5
+     - x 302.9 to 403.3
+   * - north
+     - ``clk_core``, ``rst_core_n``
+     - M3
+     - x 411.8, 415.8
+   * - north
+     - ``desc_data``, ``desc_valid``, ``desc_ready``
+     - M3
+     - x 420.3 to 453.1
+   * - north
+     - ``stat_lane_ready``, ``stat_desc_ready``, ``stat_lane_active``,
+       ``stat_rate_pending``, ``stat_error``
+     - M5
+     - x 478.3 to 491.5
+   * - north
+     - ``scan_in`` and ``scan_out`` of chains 36 to 71
+     - M3, M5
+     - x 577.0 to 790.8
+   * - west
+     - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata``, ``cfg_clk``, ``rst_cfg_n``
+     - M4
+     - y 139.8 to 197.4 (``cfg_clk`` at 168.3)
+   * - south
+     - channel i (``chan_*`` bits ``[i*W +: W]``), ``ch_clk[i]``,
+       ``rst_ch_n[i]``
+     - M3, M5
+     - below lane i, see the table above
+
+Power grid
+----------
+
+The macro has one supply pair, VDD and VSS. Its supply pins are the M9
+straps, 38 of each net, 1.6 um wide, running north to south over the whole
+core (y 1.07 to 198.73 um). VSS straps start at x = 4.28 um and VDD straps at
+x = 7.48 um, both at a pitch of 21.6 um. The chip connects its grid or bumps
+to these straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Where
+   * - M1, M2
+     - rails, 0.018 um, on the 0.54 um row pitch
+     - standard-cell area
+   * - M5
+     - 0.12 um, pitch 5.4 um
+     - outside the lanes, meeting the SRAMs' M4 supply pins
+   * - M6
+     - 0.288 um, pitch 5.4 um
+     - outside the lanes
+   * - M7
+     - 0.544 um, pitch 10.8 um
+     - everywhere, landing on the lanes' M6 supply pins
+   * - M8
+     - 1.6 um, pitch 21.6 um
+     - everywhere
+   * - M9
+     - 1.6 um, pitch 21.6 um, the supply pins
+     - everywhere
+
+The static drop limit of 3% is shared between the levels, 1% in the lane and
+2% at the top. The drop on record is 0.22% in the lane (R5) and 1.87% at the
+top (T2), both estimates because they rest on the SRAM's typical-only model.
+The top's figure feeds each net along the whole length of its M9 straps, so
+the chip's own drop up to the straps comes on top of it. The specification
+plans one bump pair for each lane column in each of two rows. That spread has
+not been analysed.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use inside the macro
+     - Left to the chip
+   * - M1 to M6
+     - the lanes (all of M1 to M6 over each lane), the top's signals from M2,
+       clock nets from M4, the grid
+     - nothing
+   * - M7
+     - the top's signals and clock trunk over the whole die, the grid
+     - nothing
+   * - M8, M9
+     - the grid only
+     - the space between the straps (16.8 um of every 21.6 um)
+
+Signal wire in T4: 133,262 um on M2, 185,023 on M3, 126,618 on M4, 77,076 on
+M5, 121,044 on M6 and 13,435 on M7, none on M8 or M9. The lane (R5) routes
+on M2 to M6. Over-the-macro routing on M8 and M9 has not been checked
+against the macro's grid by any run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Uncertainty, setup / hold
+     - Insertion inside the macro
+   * - ``clk_core``
+     - 1.125 GHz (888 ps), from the controller PLL
+     - 25 / 8 ps
+     - 480 to 595 ps at SS at every flop and macro pin, 100 ps skew
+   * - ``ch_clk[i]``
+     - 450 MHz (2,222 ps), one per channel, asynchronous to all others
+     - 65 / 8 ps
+     - at most 450 ps, 80 ps skew
+   * - ``cfg_clk``
+     - 100 MHz (10 ns), asynchronous
+     - 300 / 8 ps
+     - not specified
+
+The ``clk_core`` window is where the chip's write buffer and channel
+encoders are matched. The chip must balance its own ``clk_core`` sinks that
+exchange data with the macro to the pin arrival plus 480 to 595 ps at SS.
+The macro's trunk reaches the regional gate above each lane at 177 to 192 ps
+at SS (T4) and pads the rest so that every register lands in the window. In scan
+shift every clock runs at 100 MHz, and ``scan_en`` opens every regional
+gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured insertion (ps)
+     - SS
+     - FF
+     - Run
+   * - ``clk_core``, every flop and macro pin
+     - 478.1 to 551.6 (skew 73.5)
+     - 311.2 to 361.7 (skew 50.5)
+     - T4+R5
+   * - ``clk_core``, the eight lane clock pins
+     - 286.2 to 301.6 (15.4 apart)
+     - 189.9 to 196.1
+     - T4+R5
+   * - ``ch_clk[i]``, lane flops and SRAM read clocks
+     - 165.7 to 203.6 (skew at most 35.9)
+     - 110.3 to 136.6
+     - T4+R5
+   * - ``cfg_clk``, register port flops
+     - 132.4 to 156.7
+     - 90.9 to 106.7
+     - T4
+
+The earliest flops of lanes 0 and 3 are 1.9 ps under the 480 ps floor (T4+R5).
+
+Port budgets
+------------
+
+Each budget counts from the mean arrival of the port's clock at the macro's
+registers on that clock, at each corner. An input budget is the time that the
+chip's path may take, from its clock edge to the pin, and an output budget is
+the time that the chip's path may take from the pin to its register,
+including setup. Minimum delays are 0 ps. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs see 5 fF. Channel i's ports are the bits
+``[i*W +: W]`` of each vector, and they are timed on ``ch_clk[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - Budget, in and out
+   * - Sector ingress
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tdest``
+     - ``s_axis_tready``
+     - ``clk_core``
+     - 355 ps
+   * - Descriptors
+     - ``desc_data``, ``desc_valid``
+     - ``desc_ready``
+     - ``clk_core``
+     - 490 ps
+   * - Status
+     -
+     - ``stat_*``
+     - ``clk_core``
+     - 445 ps
+   * - Channel i
+     - ``chan_ready[i]``
+     - ``chan_valid``, ``chan_data``, ``chan_keep``, ``chan_die``,
+       ``chan_cw``, ``chan_word``, ``chan_rate``, ``chan_first``,
+       ``chan_last``
+     - ``ch_clk[i]``
+     - 1,000 ps
+   * - Register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 5,000 ps
+   * - Scan chain c
+     - ``scan_in[c]``
+     - ``scan_out[c]``
+     - the chain's clock (see "Scan")
+     - 250 ps
+   * - Resets
+     - ``rst_core_n``, ``rst_ch_n[7:0]``
+     -
+     - none
+     - none at the pin (inside, at most 888 ps to the synchronizers and no
+       hold check)
+   * - Register port reset
+     - ``rst_cfg_n``
+     -
+     - none
+     - none at the pin (inside, at most 10 ns to the synchronizer and no hold
+       check)
+
+``scan_en`` is a constant in each mode (0 in function, 1 in shift), so the
+macro does not time its transitions. Every port budget is met at SS and FF in
+T4 except the hold of three ``scan_in`` ports into the lanes' ``ch_clk``
+chains at FF (see "Open misses").
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+synchronizer in every domain that it resets. It must be held low for at
+least 8 cycles of the slowest clock that it resets, with those clocks
+running: 17.8 ns (8 ``ch_clk`` cycles) for ``rst_core_n`` and
+``rst_ch_n[i]``, and 80 ns for ``rst_cfg_n``. A gated lane gets its clock
+back by itself at the start of either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Afterwards
+   * - ``rst_core_n``
+     - the top's ``clk_core`` domain and every lane on both clocks, with the
+       rate table back at 0xE4, ``GATE_CTRL`` at 1, ``FLUSH`` and the counters
+       at 0
+     - Every lane is in service. A register access in progress completes.
+   * - ``rst_ch_n[i]``
+     - lane i on both clocks and what the top holds for lane i
+     - Lane i is out of service until firmware writes 1 to bit i of
+       ``FLUSH``. The other lanes run on.
+   * - ``rst_cfg_n``
+     - the ``cfg_clk`` side of the register port
+     - An access in progress takes effect once or not at all.
+
+At power-up the clocks run, all resets are asserted together and released in
+any order. A channel reset that is still asserted when the core reset ends
+leaves its lane in service, so no ``FLUSH`` write is needed after power-up.
+A channel reset asserted later takes its lane out of service. Firmware then
+holds lane i's traffic, writes 1 to bit i of ``FLUSH`` and resumes after
+``reg_ack``, which gives a restart at a descriptor and sector boundary. The
+*Erigeron-PLE interface*, section "Clocks and resets", gives the outcome at
+every port.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``cfg_clk``,
+with an 8-bit byte address and 32-bit data. The host holds ``reg_addr``,
+``reg_write`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``,
+then lowers ``reg_req`` and waits for ``reg_ack`` to fall. The request crosses
+to ``clk_core`` through a synchronizer beside a held bus, and the
+acknowledge comes back the same way, as in the reference document
+*Multi-Clock Domains*, section "Handshaking Protocols". An access made during
+a core reset waits for the reset to end. The register map is in the
+*Erigeron-PLE interface*, section "Register port".
+
+Scan
+----
+
+The macro has 81 chains behind ``scan_in[80:0]`` and ``scan_out[80:0]``,
+stitched by clock domain, and ``scan_en`` for all of them. Lane i's nine
+chains pass straight through ports 9i to 9i+8. Every scan flop is an
+``SDFHx1``, which has only an inverted output, so a chain of odd length
+shifts out the inverse of what went in. The reset synchronizers are not scan
+flops. The shift simulation on the final netlists passed for all 81 chains
+(T4) and for the lane's 9 (R5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Output
+     - Run
+   * - 9i to 9i+7, except 9i+4
+     - ``clk_core``
+     - 733
+     - inverted
+     - R5
+   * - 9i+4
+     - ``clk_core``
+     - 732
+     - true
+     - R5
+   * - 9i+8
+     - ``ch_clk[i]``
+     - 539
+     - inverted
+     - R5
+   * - 72, 74, 76, 77, 79
+     - ``clk_core``
+     - 1,829
+     - inverted
+     - T4
+   * - 73, 75, 78
+     - ``clk_core``
+     - 1,830
+     - true
+     - T4
+   * - 80
+     - ``cfg_clk``
+     - 58
+     - true
+     - T4
+
+The longest chain takes 1,830 shift cycles, 18.3 us at 100 MHz.
+
+SRAM model
+----------
+
+The 32 ring SRAMs are ``fakeregfile_128x64`` from the kit, which has a
+typical Liberty view only. The macro's timing therefore derates the SRAM by
+10% early and late instead of 5%, and every figure that rests on the SRAM is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power of the macro with its eight lanes
+     - 224 mW (an estimate), each SRAM counted at 2.5 mW
+     - T2
+   * - Static IR drop
+     - 1.87% at the top, 0.22% in the lane (estimates)
+     - T2, R5
+   * - Hold at the SRAM write inputs at FF
+     - -3.8 ps at lane 4's bank 3 (an estimate)
+     - T4+R5
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Measured
+     - Run
+   * - Outline
+     - a rectangle about four times as wide as tall
+     - 823.824 x 199.800 um (4.1 to 1), lane 87.696 x 96.120 um
+     - T4, R5
+   * - Utilization
+     - 52% at the top, 58% in the lane
+     - 52.5%, 57.2%
+     - T4, R5
+   * - Cells
+     - about 15,000 at the top, 24,000 a lane
+     - top 29,376 at synthesis and 39,854 routed, lane 24,720 and 26,600
+     - P1 and T4, R5
+   * - ``clk_core`` setup at SS
+     - met
+     - -13.6 ps at the top, +26.5 ps in the lane, -79.6 ps flat
+     - T4, R5, T4+R5
+   * - Hold at SS and FF
+     - met
+     - -8.5 ps at FF at the top, +5.1 ps in the lane, -8.5 ps at FF flat
+     - T4, R5, T4+R5
+   * - Regional gate enable slack
+     - met at SS and FF
+     - setup at least +301.6 ps, hold at least +210.9 ps
+     - T4+R5
+   * - SLVT share
+     - at most 35%
+     - 1.4% at the top, 0.9% in the lane
+     - T4, R5
+   * - Core flops behind a clock gate
+     - at least 85%
+     - 95.8% at the top, 96.0% in the lane
+     - T4, R5
+   * - Routing
+     - clean
+     - 0 violations from the router at both levels, and the lane passes
+       sign-off drc and lvs
+     - T4, R5
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - lane SIGNOFF OPEN (clocks open), top SIGNOFF FAIL with 24 checks
+       passing
+     - R5, T2
+
+Open misses
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure
+     - Run
+     - What it means for the chip
+   * - Setup into the lanes' beat inputs
+     - -13.6 ps at the top (2 endpoints into ``u_lane7/sec_data``), -79.6 ps
+       flat (44 endpoints, gearbox into the lanes' beat skid)
+     - T4, T4+R5
+     - ``clk_core`` at 1.125 GHz is not yet met at SS. The lane's timing
+       view is optimistic on these inputs, so the chip should time the
+       macro flat, with both levels' netlists and parasitics.
+   * - Hold on scan paths at FF
+     - -8.5 ps at the top on its own chain (``u_status.stat_error`` into
+       the descriptor skid's scan input), and -6.9, -4.5 and -2.3 ps from
+       ``scan_in[44]``, ``scan_in[71]`` and ``scan_in[53]`` into the
+       ``ch_clk`` chains of lanes 4, 7 and 5. Flat, -8.5 ps at 11 endpoints.
+     - T4, T4+R5
+     - The chip's drivers of ``scan_in[44]``, ``[71]`` and ``[53]`` need up
+       to 6.9 ps of hold delay at FF beyond the 0 ps budget. The internal
+       path needs a fix in the macro.
+   * - SRAM write inputs at FF
+     - -3.8 ps flat at lane 4's bank 3 (an estimate)
+     - T4+R5
+     - Rests on the SRAM's typical-only model.
+   * - ``clk_core`` insertion floor
+     - 478.1 ps at the earliest flops of lanes 0 and 3, against 480 ps
+     - T4+R5
+     - The chip sees the macro's early edge 1.9 ps sooner than the window
+       allows.
+   * - Slew at the top
+     - 8 pins over 320 ps at SS, worst 429 ps on the path from
+       ``rst_ch_n[6]`` to its synchronizer
+     - T4
+     - Inside the macro. That reset path keeps 552.5 ps of its 888 ps
+       bound.
+   * - Clock edge in the lane
+     - one ``ch_clk`` buffer gives 62.2 ps edges at TT against 60 ps, at 8
+       drain flops
+     - R5
+     - Needs a new clock tree, and so a new route, of the lane.
+   * - Sign-off of the top
+     - The whole ``signoff run`` on record is T2's (SIGNOFF FAIL, 24
+       checks passing). T4 has ``--only`` runs, and the top cannot pass
+       while the lane is open.
+     - T2, T4
+     - The macro is delivered from its best routed database, not signed
+       off.
+
+Hand-off
+--------
+
+``make ple_top-handoff`` collects the top's GDS, netlist, extracted SPEF and
+the SDC of both modes (``func`` and ``shift``), and ``make ple_lane-handoff``
+the lane's, with the lane's LEF and Liberty views (SS, FF and TT). The top's
+GDS holds the lanes' layout. The kit's ``fakeregfile_128x64`` has no layout,
+so the 32 SRAMs are empty cells in it, and the chip supplies their layout.
+The top's netlist instantiates ``ple_lane``, whose netlist comes with the
+lane's hand-off. The flow writes no abstract or timing model of ``ple_top``
+itself, so the chip reads the macro's outline and pins from its DEF or GDS
+and times it from both netlists. The lane (R5) has been through its hand-off
+target, and T4 has not.
