@@ -25,6 +25,9 @@ set grt_slew_margin 20
 
 # Global routing: tracks kept free for the detailed router on each layer.
 # The platform's flat 25% left ten edges overflowing on M3, M5 and M6 at
-# the north edge, where the pins stand, while the layers above M3 were
-# less than a third used, so the upper layers keep less.
-set routing_adjustment {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10}
+# the north edge, where the pins stand. With 25% on M2 and 20% on M3, run
+# R6's first global route used M2 to 53% and M3 to 48% but M5 to 13% and
+# M6 to 4%, and R5's detailed route of that kind took 104 minutes, most
+# of it on M2 and M3 spacing, so the lower layers keep more free. With 50%
+# and 35% there and 10% above, 20 edges overflowed on M3 and M5.
+set routing_adjustment {M2 0.45 M3 0.30 M4 0.15 M5 0.05 M6 0.05}

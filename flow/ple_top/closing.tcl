@@ -33,7 +33,8 @@ set eco_fixed_cells {clk_trunk_* clk_column_* clk_sram_write_* ch_clk_* clk_lane
 # The platform's flat 25% left 2,380 edges overflowing on M4 and M6 at the
 # north edge, where the 256 ingress bits turn towards the skid, while no
 # layer was more than 15% used, so the layers above M3 keep less.
-set routing_adjustment {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+# M2 and M3 keep more, as in the lane (run R6).
+set routing_adjustment {M2 0.45 M3 0.35 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 
 # The flow's constraints hold the scan enable at 0, which hides its slew
 # from repair_design. At the top it runs from the north edge to the eight
