@@ -48,7 +48,8 @@ LANE_RTL = $(shell tclsh flow/rtl_files.tcl $(RTL_DIR) ple_lane)
 TOP_RTL = $(shell tclsh flow/rtl_files.tcl $(RTL_DIR) ple_top ple_lane)
 
 # Stages of one level: $(1) level, $(2) its build folder, $(3) RTL, $(4)
-# black boxes, $(5) extra inputs of floorplan and later stages
+# black boxes, $(5) extra inputs of floorplan to routing, $(6) those of the
+# ECO and later stages with $(7) their environment
 define level_stages
 $(1)-synth: libs
 	$(RUN) $(2) 1_synth "flow/1_synth.tcl $(3)" "$(2)/1_synth.v" \
@@ -90,18 +91,18 @@ $(1)-route: $(1)-grt
 	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/5_4_route.tcl
 
 # Timing ECO on the extracted routed database
-$(1)-eco: $(1)-route
-	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(5) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
-	  env LEVEL=$(1) LEVEL_DIR=$(2) ECO_REPAIR=$$(ECO_REPAIR) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
+$(1)-eco: $(1)-route $(if $(6),ple_lane-final-views)
+	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(6) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(7) ECO_REPAIR=$$(ECO_REPAIR) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
 
 # Filler, final database, DEF, netlist and SPEF, then timing on the SPEF
 $(1)-final: $(1)-eco
-	$(RUN) $(2) 6_final "flow/6_final.tcl $(COMMON) $(TIMING) flow/$(1)/settings.tcl $(5) $(2)/5_5_eco.odb" "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" \
-	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/6_final.tcl
+	$(RUN) $(2) 6_final "flow/6_final.tcl $(COMMON) $(TIMING) flow/$(1)/settings.tcl $(6) $(2)/5_5_eco.odb" "$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(7) $(OPENROAD) -no_init -no_splash -exit flow/6_final.tcl
 
 $(1)-report: $(1)-final
-	$(RUN) $(2) 6_report "flow/6_report.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl $(5) sdc/$(1)_func.sdc $(2)/6_final.odb $(2)/6_final.spef" "$(2)/reports/final_corners.txt" \
-	  env LEVEL=$(1) LEVEL_DIR=$(2) $(OPENROAD) -no_init -no_splash -exit flow/6_report.tcl
+	$(RUN) $(2) 6_report "flow/6_report.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl $(6) sdc/$(1)_func.sdc $(2)/6_final.odb $(2)/6_final.spef" "$(2)/reports/final_corners.txt" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(7) $(OPENROAD) -no_init -no_splash -exit flow/6_report.tcl
 
 $(1)-gds: $(1)-final
 	$(RUN) $(2) 6_gds "flow/6_gds.sh $(2)/6_final.def" "$(2)/6_final.gds" \
@@ -127,12 +128,15 @@ endef
 
 LANE_VIEW_FILES := $(LANE_VIEWS)/ple_lane.lef $(LANE_VIEWS)/ple_lane_SS.lib $(LANE_VIEWS)/ple_lane_FF.lib \
   $(LANE_VIEWS)/ple_lane_TT.lib
-ple_lane_HANDOFF_DEPS := ple_lane-views
-ple_lane_HANDOFF_FILES := $(LANE_VIEW_FILES)
+LANE_FINAL_VIEWS := $(LANE_DIR)/views_final
+LANE_FINAL_VIEW_FILES := $(LANE_FINAL_VIEWS)/ple_lane.lef $(LANE_FINAL_VIEWS)/ple_lane_SS.lib \
+  $(LANE_FINAL_VIEWS)/ple_lane_FF.lib $(LANE_FINAL_VIEWS)/ple_lane_TT.lib
+ple_lane_HANDOFF_DEPS := ple_lane-final-views
+ple_lane_HANDOFF_FILES := $(LANE_FINAL_VIEW_FILES)
 TIMING := flow/timing.tcl
 
-$(eval $(call level_stages,ple_lane,$(LANE_DIR),$(LANE_RTL),,))
-$(eval $(call level_stages,ple_top,$(TOP_DIR),$(TOP_RTL),ple_lane,$(LANE_VIEW_FILES)))
+$(eval $(call level_stages,ple_lane,$(LANE_DIR),$(LANE_RTL),,,,))
+$(eval $(call level_stages,ple_top,$(TOP_DIR),$(TOP_RTL),ple_lane,$(LANE_VIEW_FILES),$(LANE_FINAL_VIEW_FILES),LANE_VIEWS=$(LANE_FINAL_VIEWS)))
 
 # The lane's abstract and timing views for the top, one corner a session,
 # from the final lane (LANE_VIEW_STAGE=5_3_grt gives views of the globally
@@ -152,10 +156,24 @@ ple_lane-views: ple_lane-$(LANE_VIEW_TARGET)
 	  "$(LANE_VIEWS)/ple_lane_TT.lib" \
 	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=TT VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
 
+# The final lane's views, which the top's ECO and later stages and its
+# sign-off read, while its stages up to routing may run on earlier ones
+.PHONY: ple_lane-final-views
+ple_lane-final-views: ple_lane-final
+	$(RUN) $(LANE_DIR) 6_final_views_SS "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef" \
+	  "$(LANE_FINAL_VIEWS)/ple_lane.lef $(LANE_FINAL_VIEWS)/ple_lane_SS.lib" \
+	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) CORNER=SS VIEW_STAGE=6_final $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+	$(RUN) $(LANE_DIR) 6_final_views_FF "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef" \
+	  "$(LANE_FINAL_VIEWS)/ple_lane_FF.lib" \
+	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) CORNER=FF VIEW_STAGE=6_final $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+	$(RUN) $(LANE_DIR) 6_final_views_TT "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef" \
+	  "$(LANE_FINAL_VIEWS)/ple_lane_TT.lib" \
+	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) CORNER=TT VIEW_STAGE=6_final $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+
 # The lane's stages run on ten threads whoever starts them, so that their
 # stamps hold
 LANE_THREADS := 10
-LANE_TARGETS := $(foreach stage,synth scan floorplan pdn place stitch cts grt route eco final report gds handoff check views,ple_lane-$(stage))
+LANE_TARGETS := $(foreach stage,synth scan floorplan pdn place stitch cts grt route eco final report gds handoff check views final-views,ple_lane-$(stage))
 $(LANE_TARGETS): override NUM_THREADS := $(LANE_THREADS)
 $(LANE_TARGETS): override STAGE_SETTINGS := threads=$(LANE_THREADS)
 
@@ -170,9 +188,9 @@ ple_top-cts: private STAGE_SETTINGS += clock_hooks=$(TOP_CLOCK_HOOKS)
 # clock pins and the regional gates' enable slack at SS and FF
 .PHONY: ple_top-clock-report
 ple_top-clock-report: ple_top-final
-	$(RUN) $(TOP_DIR) 6_clock_report "flow/ple_top/clock_report.tcl flow/ple_top/clock_groups.tcl $(COMMON) $(TIMING) flow/ple_top/settings.tcl $(LANE_VIEW_FILES) sdc/ple_top_func.sdc $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef" \
+	$(RUN) $(TOP_DIR) 6_clock_report "flow/ple_top/clock_report.tcl flow/ple_top/clock_groups.tcl $(COMMON) $(TIMING) flow/ple_top/settings.tcl $(LANE_FINAL_VIEW_FILES) sdc/ple_top_func.sdc $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef" \
 	  "$(TOP_DIR)/reports/clock_report.txt" \
-	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/clock_report.tcl
+	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/clock_report.tcl
 
 # The ECO swaps threshold flavours on the extracted routed database, which
 # needs no routing (ECO_REPAIR=vt). ECO_REPAIR=1 repairs with buffers and

@@ -23,9 +23,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ple_lane"
-lef = "build/ple_lane/views/ple_lane.lef"
+lef = "build/ple_lane/views_final/ple_lane.lef"
 gds = "build/ple_lane/6_final.gds"
-lib = { slow = "build/ple_lane/views/ple_lane_SS.lib", fast = "build/ple_lane/views/ple_lane_FF.lib", typical = "build/ple_lane/views/ple_lane_TT.lib" }
+lib = { slow = "build/ple_lane/views_final/ple_lane_SS.lib", fast = "build/ple_lane/views_final/ple_lane_FF.lib", typical = "build/ple_lane/views_final/ple_lane_TT.lib" }
 
 # Ports that the specification's budgets leave out: scan in both modes, and
 # every port in shift mode, with the budgets that the SDC gives them.
