@@ -92,8 +92,8 @@ $(1)-route: $(1)-grt
 
 # Timing ECO on the extracted routed database
 $(1)-eco: $(1)-route $(if $(6),ple_lane-final-views)
-	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(6) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
-	  env LEVEL=$(1) LEVEL_DIR=$(2) $(7) ECO_REPAIR=$$(ECO_REPAIR) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
+	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_route.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(6) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
+	  env LEVEL=$(1) LEVEL_DIR=$(2) $(7) ECO_REPAIR=$$(ECO_REPAIR) ECO_ROUNDS=$$(ECO_ROUNDS) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
 
 # Filler, final database, DEF, netlist and SPEF, then timing on the SPEF
 $(1)-final: $(1)-eco
@@ -193,11 +193,12 @@ ple_top-clock-report: ple_top-final
 	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/clock_report.tcl
 
 # The ECO swaps threshold flavours on the extracted routed database, which
-# needs no routing (ECO_REPAIR=vt). ECO_REPAIR=1 repairs with buffers and
-# routes again, but the detailed router then routes the whole block anew
-# (runs R2 and T2, and R3 after an incremental global route: 20 minutes for
-# the lane's first iteration, then a crash); ECO_REPAIR=0 reports only.
+# needs no routing (ECO_REPAIR=vt). ECO_REPAIR=buffer repairs with buffers
+# and sizing in up to ECO_ROUNDS rounds and routes only the nets it
+# changed, but every pass of the detailed router still costs about a full
+# pass over the block (run E1). ECO_REPAIR=0 reports only.
 ECO_REPAIR ?= vt
+ECO_ROUNDS ?= 3
 
 # The top's GDS holds the lanes' layout, and the SRAMs have none
 ple_top-gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64

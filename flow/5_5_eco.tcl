@@ -9,6 +9,15 @@ source $flow_dir/$level/settings.tcl
 source $flow_dir/$level/closing.tcl
 
 set corners {SS FF}
+
+# A buffer round of its own (ECO_REPAIR=buffer), started by the stage below
+if {[info exists ::env(ECO_ROUND)]} {
+  source $flow_dir/eco_vt.tcl
+  source $flow_dir/eco_route.tcl
+  eco_round $::env(ECO_ROUND) $::env(ECO_INPUT) $::env(ECO_SPEF) $::env(ECO_OUTPUT)
+  return
+}
+
 read_checkpoint_corners 5_4_route $corners
 set block [ord::get_db_block]
 read_built_constraints
@@ -48,7 +57,10 @@ unset_case_analysis [get_ports scan_en]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
   ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0) + [llength [eco_clock_edge_pins]]}]
 set_case_analysis 0 [get_ports scan_en]
-set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "vt"}]
+if {$repair ni {vt buffer 0}} {
+  error "ECO_REPAIR $repair: use vt, buffer or 0"
+}
 if {$misses && $repair eq "vt"} {
   # Threshold swaps only: the flavours of a cell share its layout and pins,
   # so the routed wires and their extraction stay as they are
@@ -70,7 +82,7 @@ if {$misses && $repair eq "vt"} {
   }
   close $channel
   exec openroad -no_init -no_splash -exit $flow_dir/eco_vt_apply.tcl >@ stdout 2>@ stderr
-} elseif {!$misses || !$repair} {
+} elseif {!$misses || $repair eq "0"} {
   set summary [expr {$misses ? "$misses slew, capacitance or slack misses left, repair switched off, database unchanged" : "no misses, database unchanged"}]
   puts "ECO: $summary"
   set channel [open $reports/eco_summary.txt w]
@@ -85,111 +97,31 @@ if {$misses && $repair eq "vt"} {
   file copy -force $level_dir/5_4_route.odb $level_dir/5_5_eco.odb
 } else {
 
-  # The routed database keeps its wires and guides. No global route of the
-  # whole block: a full one ahead of the repair (runs R2 and T2) rewrote
-  # every guide, and the detailed router then routed the whole block again
-  # (420,000 violations in the lane's first iteration). The incremental
-  # global route below covers only the nets that the repair changes, and
-  # the repair estimates new nets from placement; every other net keeps
-  # its extracted parasitics.
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $level_dir/5_5_eco_before.spef
-  }
-
-  # Pins of every net, and master and place of every cell, before the repair
-  proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return [lsort $pins]
-  }
-  proc inst_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set before {}
-  foreach net [$block getNets] {
-    dict set before [$net getName] [net_pins $net]
-  }
-  set places {}
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [inst_state $inst]
-  }
-
-  # Repair with the scan enable free, so that shift paths and its own slew
-  # are repaired too
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_flow_dont_use 1
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-  set_flow_dont_use
-  set_case_analysis 0 [get_ports scan_en]
-
-  # Only new and resized cells move in legalisation: every unchanged cell
-  # is locked around it and gets its own status back afterwards
-  set status {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [inst_state $inst] \
-        && [$inst getPlacementStatus] in {PLACED FIRM}} {
-      dict set status $name [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {name placement} $status {
-    [$block findInst $name] setPlacementStatus $placement
-  }
-
-  # Nets whose pins changed or moved lose their wires
-  set moved {}
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [inst_state $inst]} {
-      incr changed
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set moved [[$iterm getNet] getName] 1
-        }
-      }
-    }
-  }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $moved $name] || ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  puts "ECO: $changed cells new, resized or moved, $rerouted nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $reports/eco_antennas.txt
-  set markers 0
-  foreach marker [[$block findMarkerCategory DRC] getAllMarkers] {
-    incr markers
+  # Buffer rounds, each in a session of its own that reads the routed
+  # database and the SPEF extracted from it (flow/eco_route.tcl). The
+  # detailed router keeps every routed net's wires and routes the stripped
+  # ones, but each of its passes visits the whole block (run E1).
+  set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+  set input 5_4_route
+  set spef 5_5_eco_before
+  set summary {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set output 5_5_eco_round$round
+    exec env ECO_ROUND=$round ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output \
+      openroad -no_init -no_splash -exit $flow_dir/5_5_eco.tcl >@ stdout 2>@ stderr
+    set channel [open $reports/eco_round$round.txt]
+    set lines [split [read $channel] \n]
+    close $channel
+    lappend summary [lindex $lines 0]
+    set left [lindex [lsearch -inline $lines {misses_after *}] 1]
+    set cells [lindex [lsearch -inline $lines {cells *}] 1]
+    set input $output
+    set spef $output
+    if {$left == 0 || $cells == 0} break
   }
   set channel [open $reports/eco_summary.txt w]
-  puts $channel "cells new, resized or moved: $changed"
-  puts $channel "nets routed again: $rerouted"
-  puts $channel "router markers: $markers"
+  puts $channel [join $summary \n]
   close $channel
-  puts "router markers: $markers"
-
-  global_connect
-  check_supplies $block $reports/eco_supplies.txt
-  write_db $level_dir/5_5_eco.odb
-
-  read_extracted 5_5_eco_after
-  report_corner_timing eco $corners
+  puts "ECO: [join $summary "\nECO: "]"
+  file copy -force $level_dir/$input.odb $level_dir/5_5_eco.odb
 }
