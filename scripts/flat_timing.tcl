@@ -480,75 +480,79 @@ out
 
 phase lane_constraints
 
-# Setup and hold over all endpoints
-sta::set_report_path_format full_clock_expanded
-sta::set_report_path_digits 1
-set paths_file [file join $reports paths.txt]
-close [open $paths_file w]
-foreach {check delay} {setup max hold min} {
-  set worst [sta::worst_slack -$delay]
-  set total [sta::total_negative_slack -$delay]
-  set violators [sta::endpoint_violation_count $delay]
-  record $check wns [ps $worst] tns [ps $total] violators $violators
-  out [format "%-5s  WNS %8.1f ps  TNS %10.1f ps  %d violating endpoints" $check $worst $total $violators]
-}
-out
-
-proc describe {path_end} {
-  set start [get_property $path_end startpoint]
-  set end [get_property $path_end endpoint]
-  set start_clock [get_property $path_end startpoint_clock]
-  set end_clock [get_property $path_end endpoint_clock]
-  return [list [ps [get_property $path_end slack]] [get_full_name $start] [get_full_name $end] \
-    [expr {$start_clock eq "NULL" ? "-" : [get_name $start_clock]}] \
-    [expr {$end_clock eq "NULL" ? "-" : [get_name $end_clock]}]]
-}
-
-foreach {check delay} {setup max hold min} {
-  set ends [lrange [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 5 -endpoint_path_count 1] 0 4]
-  out "Worst $check paths"
-  set rank 0
-  foreach path_end $ends {
-    lassign [describe $path_end] slack start end start_clock end_clock
-    out [format "  %8s  %s (%s) -> %s (%s)" $slack $start $start_clock $end $end_clock]
-    record path $check [incr rank] $slack $start $end
+# The clock report alone needs no path reports
+set clocks_only [expr {[info exists ::env(FLAT_CLOCKS_ONLY)] && $::env(FLAT_CLOCKS_ONLY)}]
+if {!$clocks_only} {
+  # Setup and hold over all endpoints
+  sta::set_report_path_format full_clock_expanded
+  sta::set_report_path_digits 1
+  set paths_file [file join $reports paths.txt]
+  close [open $paths_file w]
+  foreach {check delay} {setup max hold min} {
+    set worst [sta::worst_slack -$delay]
+    set total [sta::total_negative_slack -$delay]
+    set violators [sta::endpoint_violation_count $delay]
+    record $check wns [ps $worst] tns [ps $total] violators $violators
+    out [format "%-5s  WNS %8.1f ps  TNS %10.1f ps  %d violating endpoints" $check $worst $total $violators]
   }
   out
-  sta::redirect_file_append_begin $paths_file
-  sta::report_path_ends $ends
-  sta::redirect_file_end
-}
 
-phase paths
-
-# Paths across a lane's boundary, into the lanes and out of them
-set boundary_in {}
-set boundary_out {}
-foreach lane $lanes {
-  foreach pin [get_pins u_lane$lane/*] {
-    lappend boundary_[expr {[get_property $pin direction] eq "input" ? "in" : "out"}] $pin
+  proc describe {path_end} {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set start_clock [get_property $path_end startpoint_clock]
+    set end_clock [get_property $path_end endpoint_clock]
+    return [list [ps [get_property $path_end slack]] [get_full_name $start] [get_full_name $end] \
+      [expr {$start_clock eq "NULL" ? "-" : [get_name $start_clock]}] \
+      [expr {$end_clock eq "NULL" ? "-" : [get_name $end_clock]}]]
   }
-}
-out "Paths across a lane boundary"
-foreach {check delay} {setup max hold min} {
-  foreach side {in out} {
-    set path_end [lindex [find_timing_paths -through [set boundary_$side] -path_delay $delay -sort_by_slack -group_path_count 1] 0]
-    if {$path_end eq ""} {
-      out "  $check $side: no path"
-      record boundary $check $side none
-      continue
+
+  foreach {check delay} {setup max hold min} {
+    set ends [lrange [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 5 -endpoint_path_count 1] 0 4]
+    out "Worst $check paths"
+    set rank 0
+    foreach path_end $ends {
+      lassign [describe $path_end] slack start end start_clock end_clock
+      out [format "  %8s  %s (%s) -> %s (%s)" $slack $start $start_clock $end $end_clock]
+      record path $check [incr rank] $slack $start $end
     }
-    lassign [describe $path_end] slack start end
-    out [format "  %-5s %-3s %8s  %s -> %s" $check $side $slack $start $end]
-    record boundary $check $side $slack $start $end
+    out
     sta::redirect_file_append_begin $paths_file
-    sta::report_path_ends [list $path_end]
+    sta::report_path_ends $ends
     sta::redirect_file_end
   }
-}
-out
 
-phase boundary
+  phase paths
+
+  # Paths across a lane's boundary, into the lanes and out of them
+  set boundary_in {}
+  set boundary_out {}
+  foreach lane $lanes {
+    foreach pin [get_pins u_lane$lane/*] {
+      lappend boundary_[expr {[get_property $pin direction] eq "input" ? "in" : "out"}] $pin
+    }
+  }
+  out "Paths across a lane boundary"
+  foreach {check delay} {setup max hold min} {
+    foreach side {in out} {
+      set path_end [lindex [find_timing_paths -through [set boundary_$side] -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+      if {$path_end eq ""} {
+        out "  $check $side: no path"
+        record boundary $check $side none
+        continue
+      }
+      lassign [describe $path_end] slack start end
+      out [format "  %-5s %-3s %8s  %s -> %s" $check $side $slack $start $end]
+      record boundary $check $side $slack $start $end
+      sta::redirect_file_append_begin $paths_file
+      sta::report_path_ends [list $path_end]
+      sta::redirect_file_end
+    }
+  }
+  out
+
+  phase boundary
+}
 
 # Clock report, in the functional mode: insertion at every register and
 # SRAM clock pin, the lanes' clock pins and the regional gates' enables.
@@ -566,6 +570,9 @@ proc span {values} {
 }
 
 if {$mode eq "func"} {
+  # The arrivals are read from the search, which the clock report alone
+  # has not run yet
+  sta::worst_slack -max
   set groups {}
   set channels {}
   set unclocked {}
@@ -587,7 +594,7 @@ if {$mode eq "func"} {
     dict for {clock time} $times {
       if {$clock eq "clk_core"} {
         if {[regexp {^u_lane(\d+)/} $name -> lane]} {
-          dict lappend groups "lane $lane flops" $time
+          dict lappend groups "u_lane$lane registers" $time
         } elseif {$cell eq "fakeregfile_128x64"} {
           dict lappend groups [expr {[get_property $pin lib_pin_name] eq "wclk" ? "SRAM write clocks" : "SRAM read clocks"}] $time
         } else {
@@ -611,7 +618,7 @@ if {$mode eq "func"} {
   out "  group                   sinks     min     max"
   set order {"all clk_core sinks" "top registers" "SRAM write clocks" "SRAM read clocks"}
   foreach lane $lanes {
-    lappend order "lane $lane flops"
+    lappend order "u_lane$lane registers"
   }
   foreach group $order {
     if {![dict exists $groups $group]} continue
@@ -690,6 +697,8 @@ if {$mode eq "func"} {
 
 phase clocks
 
-out "Full paths: [file tail $paths_file]"
+if {!$clocks_only} {
+  out "Full paths: [file tail $paths_file]"
+}
 close $report
 record done
