@@ -133,6 +133,10 @@ LANE_FINAL_VIEW_FILES := $(LANE_FINAL_VIEWS)/ple_lane.lef $(LANE_FINAL_VIEWS)/pl
   $(LANE_FINAL_VIEWS)/ple_lane_FF.lib $(LANE_FINAL_VIEWS)/ple_lane_TT.lib
 ple_lane_HANDOFF_DEPS := ple_lane-final-views
 ple_lane_HANDOFF_FILES := $(LANE_FINAL_VIEW_FILES)
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/ple_top.lef $(TOP_VIEWS)/ple_top_SS.lib $(TOP_VIEWS)/ple_top_FF.lib $(TOP_VIEWS)/ple_top_TT.lib
+ple_top_HANDOFF_DEPS := ple_top-views
+ple_top_HANDOFF_FILES := $(TOP_VIEW_FILES)
 TIMING := flow/timing.tcl
 
 $(eval $(call level_stages,ple_lane,$(LANE_DIR),$(LANE_RTL),,,,))
@@ -178,6 +182,23 @@ $(LANE_TARGETS): override NUM_THREADS := $(LANE_THREADS)
 $(LANE_TARGETS): override STAGE_SETTINGS := threads=$(LANE_THREADS)
 
 ple_top-scan: ple_lane-views
+
+# The top's abstract and timing views for chip integration, one corner a
+# session, from the final top on its extracted parasitics
+TOP_VIEW_INPUTS := flow/ple_top/views.tcl flow/views.tcl $(COMMON) flow/ple_top/settings.tcl sdc/ple_top_func.sdc \
+  $(LANE_FINAL_VIEW_FILES) $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef
+.PHONY: ple_top-views
+ple_top-views: ple_top-final
+	$(RUN) $(TOP_DIR) 6_views_SS "$(TOP_VIEW_INPUTS)" "$(TOP_VIEWS)/ple_top.lef $(TOP_VIEWS)/ple_top_SS.lib" \
+	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) CORNER=SS VIEWS=$(TOP_VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/views.tcl
+	$(RUN) $(TOP_DIR) 6_views_FF "$(TOP_VIEW_INPUTS)" "$(TOP_VIEWS)/ple_top_FF.lib" \
+	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) CORNER=FF VIEWS=$(TOP_VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/views.tcl
+	$(RUN) $(TOP_DIR) 6_views_TT "$(TOP_VIEW_INPUTS)" "$(TOP_VIEWS)/ple_top_TT.lib" \
+	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) CORNER=TT VIEWS=$(TOP_VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/views.tcl
+
+# Hand-off of both levels
+.PHONY: handoff
+handoff: ple_lane-handoff ple_top-handoff
 
 # The top's clock stage also runs the trunk and balance scripts that its
 # cts.tcl sources, so their content joins the stage's stamp

@@ -14,7 +14,7 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_STATUS)
 # Build
-	@$(call signoff_step,build,$(MAKE) -k ple_lane-handoff ple_top-gds ple_top-report)
+	@$(call signoff_step,build,$(MAKE) -k handoff)
 # Sign-off command
 	@$(call signoff_step,signoff-ple_lane,$(SIGNOFF) run signoff/ple_lane.toml --out $(SIGNOFF_OUT)/ple_lane)
 	@$(call signoff_step,signoff-ple_top,$(SIGNOFF) run signoff/ple_top.toml --out $(SIGNOFF_OUT)/ple_top)
