@@ -213,3 +213,64 @@ the plan had left open. Each is now a rule of the *Erigeron-PLE specification*.
      - The rate-change controller treats a lane in reset or out of service as
        drained, and the lane drops its notes.
      - ``ratereset``
+
+Layout findings
+---------------
+
+A read of the first full pass (lane run R5, top run T4) found four places
+where the layout, rather than the plan's logic, set the result. Each fix
+changes how the design is laid out, and the last column names the run that
+shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - L1
+     - The drain's registers spread from the SRAM read data at the lane's
+       north edge to the channel pins at its south edge, and one leaf buffer
+       of the ch_clk tree drove eight of them over 46 um. Its edge was
+       62.2 ps at TT against 60 ps.
+     - medium
+     - The ch_clk domain, found by tracing the ch_clk pin through its clock
+       gates, is placed in a region beside the pin at the middle of the
+       south edge. Leaf clusters of the lane's trees are at most 20 um
+       across. The read data has most of the 2,222 ps cycle to cross the
+       lane.
+     - lane run R6 (worst TT clock edge at global route 24.9 ps on ch_clk)
+   * - L2
+     - Left to the placer, the eight gearboxes sat at the top's centre, and
+       the beats into lanes 0 and 7 crossed about 400 um inside the lane's
+       budget of 250 ps.
+     - high
+     - Each lane's output stage, the cells that drive only that lane's beat
+       and descriptor inputs, is placed in a region right above its SRAMs.
+       The long wire moves ahead of the gearbox registers, where the shared
+       per-side stage fans out to the lanes.
+     - top run T5
+   * - L3
+     - The trunk balance assumed 256 ps of lane latency, while R5's tree
+       started at 191 ps, so the earliest lane flops fell 1.9 ps under the
+       480 ps floor and about 70 ps earlier than the top registers that
+       launch into them.
+     - medium
+     - The balance reads the lane's insertion range from its timing view.
+       The top's registers aim low in the window (510 ps), and each lane
+       pin is set so that the lane's earliest flop follows its launching
+       registers while its latest stays under 590 ps.
+     - top run T5
+   * - L4
+     - The lane's timing view read the beats into the lane 66 ps more
+       optimistic than flat timing. Its checks were scalars at an ideal
+       input slew and carried no derates, and the top drove one lane pin
+       with a 611 ps slew over an unbuffered wire.
+     - high
+     - The view is tabled over data and clock slew with the derates in the
+       checks (run V1), and the output stages of L2 keep the wires to the
+       lane pins short.
+     - run V1, top run T5

@@ -96,11 +96,18 @@ proc after_clock_tree {} {
 # constraints' 0 ps by this much, so that delay cells go on these paths.
 set scan_hold_extra 25.0
 
+# Each clock's reference is found once a session: at_mean_arrival walks
+# every register of the clock, which took minutes for the 64 clk_core chains
+set lane_scan_references {}
 proc set_lane_scan_min {delay} {
+  global lane_scan_references
   for {set chain 0} {$chain < 72} {incr chain} {
     set lane [expr {$chain / 9}]
     set clock [expr {$chain % 9 == 8 ? "ch_clk$lane" : "clk_core"}]
-    set_input_delay {*}[at_mean_arrival $clock] -min $delay [get_ports "scan_in\[$chain\]"]
+    if {![dict exists $lane_scan_references $clock]} {
+      dict set lane_scan_references $clock [at_mean_arrival $clock]
+    }
+    set_input_delay {*}[dict get $lane_scan_references $clock] -min $delay [get_ports "scan_in\[$chain\]"]
   }
 }
 
