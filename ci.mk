@@ -23,7 +23,7 @@ ci-flow:
 
 ci-early: ci-flow
 	signoff run signoff/ple_lane.toml --early $(BUILD)/ple_lane/5_place.odb --out $(CI_OUT)/lane_early
-	signoff run signoff/ple_top.toml --early $(BUILD)/ple_top/5_place.odb --out $(CI_OUT)/top_early
+	signoff run signoff/ple_top.toml --early $(BUILD)/ple_top/5_place.odb -D lane_views=$(BUILD)/ple_lane/views --out $(CI_OUT)/top_early
 
 ci-scripts: ci-flow
 	python3 scripts/gating_share $(BUILD)/ple_lane/1_synth.v

@@ -165,3 +165,37 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (router)
      - 
      - t4_top_on_r5.rst
+   * - E1
+     - 70bb7a3
+     - ple_lane
+     - buffer ECO trials on copies of R5's routed lane and windows of it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - e1_eco_route.rst
+   * - V1
+     - b42f04a
+     - ple_lane
+     - timing views against flat timing on T4 with R5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - v1_lane_view.rst
+   * - R6
+     - 38ae06f to 7658973
+     - ple_lane
+     - from placement with the ch_clk domain in a region; GDS; whole
+       sign-off (SIGNOFF PASS)
+     - +31.7
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 (sign-off drc passes)
+     - 4,699
+     - r6_lane_clock_region.rst
