@@ -199,3 +199,15 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (sign-off drc passes)
      - 4,699
      - r6_lane_clock_region.rst
+   * - T5
+     - 3e305ac to 7658973
+     - ple_top
+     - from scan on R6's global-route views, ECO on R6's final views; GDS;
+       flat timing; ``--only`` sign-off checks
+     - +28.9
+     - 0
+     - +5.0 (FF); flat -0.4 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - t5_top_output_stages.rst

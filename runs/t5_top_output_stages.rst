@@ -67,3 +67,62 @@ the gearboxes: ``place8049`` (BUFx2, made SLVT by the ECO) drives
 ``place8048`` over a long wire. With the output stages over their lanes,
 the stage's 256 bits fan out over about 400 um to four gearboxes, and the
 threshold swap of the ECO cannot size the driver up.
+
+Flat timing and clock report
+----------------------------
+
+``scripts/flat_timing`` on T5 and R6's final netlists and SPEF (four
+sessions on one thread each; the machine also ran sign-off's DRC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T4 with R5
+     - T5 with R6
+   * - setup, func, SS
+     - -79.6 ps, 44 endpoints (gearbox beats into the lanes' beat skid)
+     - +4.6 ps (``desc_data`` ports into the descriptor skid's credit
+       status); boundary into the lanes +73.4 ps
+   * - hold, func, SS and FF
+     - +15.1 ps, -8.5 ps
+     - +12.9 ps, -0.4 ps (2 endpoints, ``u_lane2`` SRAM write address into
+       ``g_lane[2].g_bank[2]``, estimate)
+   * - shift
+     - met
+     - SS: setup +452.7 ps, hold +12.9 ps; FF: the session was stopped at
+       1,473 s by a memory guard that protected the layout runs, and a
+       second one had not ended at the landing
+   * - clk_core at SS
+     - 478.1 to 551.6 ps, skew 73.5 ps
+     - 469.8 to 581.3 ps, skew 111.5 ps (top registers 469.8 to 542.7,
+       lanes 487.0 to 581.3)
+   * - lane clock pins at SS
+     - 286.2 to 301.6 ps, 15.4 ps apart
+     - 288.7 to 317.1 ps, 28.4 ps apart
+   * - gate enables
+     - setup at least +301.6 ps, hold at least +210.9 ps
+     - setup at least +288.4 ps, hold at least +213.2 ps
+   * - ch_clk
+     - at most 203.6 ps, skew at most 35.9 ps
+     - at most 197.9 ps, skew at most 37.8 ps
+
+The output stages did what they were for: the beats into the lanes went
+from -79.6 to +73.4 ps flat. The clock targets went backwards. Lane 2's
+pin kept one delay buffer fewer than the others (chain 2 against 3 at the
+balance's last round), and the trim of its last buffer to BUFx2 could not
+make up a 20 ps step. The top's registers were aimed at 510 ps, and the
+ECO's hold swaps then turned register-tree clock buffers to SLVT (for
+example ``clkbuf_4_13__f_clk_column_3_regs``), which moved their registers
+earlier, down to 469.8 ps. Next: the register-tree buffers join the ECO's
+fixed cells, the register aim goes back up to the window's middle less the
+top's own spread, and the lane chain's step gets a finer last buffer.
+
+Sign-off
+--------
+
+Two ``--only`` runs were started on T5 at commit 47b9602's inputs, one of
+the layout, logic and timing checks and one of DRC alone. By the landing
+lock, size, structure, equiv, crossings, placement and lvs had passed; the
+timing checks, grid, routing and DRC had not ended. The top's whole run
+has not been made on T5.

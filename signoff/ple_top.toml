@@ -2,6 +2,11 @@ include = "signoff/ple_top.limits.toml"
 design = "designs/ple_top.json"
 patience = 6
 
+# The final lane's views; CI's early check of the placed top reads the
+# placed lane's (-D lane_views=build/ple_lane/views)
+[vars]
+lane_views = "build/ple_lane/views_final"
+
 [files]
 synth = "build/ple_top/1_synth.v"
 odb = "build/ple_top/6_final.odb"
@@ -23,9 +28,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ple_lane"
-lef = "build/ple_lane/views_final/ple_lane.lef"
+lef = "$lane_views/ple_lane.lef"
 gds = "build/ple_lane/6_final.gds"
-lib = { slow = "build/ple_lane/views_final/ple_lane_SS.lib", fast = "build/ple_lane/views_final/ple_lane_FF.lib", typical = "build/ple_lane/views_final/ple_lane_TT.lib" }
+lib = { slow = "$lane_views/ple_lane_SS.lib", fast = "$lane_views/ple_lane_FF.lib", typical = "$lane_views/ple_lane_TT.lib" }
 
 # Ports that the specification's budgets leave out: scan in both modes, and
 # every port in shift mode, with the budgets that the SDC gives them.
