@@ -8,10 +8,11 @@ drives eight flash channels, each on its own ``ch_clk[i]``, from pins below
 its lane. The register port on ``cfg_clk`` enters at the west edge. What the
 ports and registers do is given in the *Erigeron-PLE interface*.
 
-Layout figures are from the final database of run T4 (the top on the final
-views of lane run R5), the lane's from R5, and timing across the hierarchy
-from the flat run of T4 with R5's netlist and parasitics (T4+R5). The design
-is not signed off (see "Open misses").
+The floorplan, grid, pin and clock figures in the sections below are from
+the final database of run T4 (the top on the final views of lane run R5)
+and its flat run with R5 (T4+R5). Run T5 kept the outline, pins and grid.
+"Results" and "Open misses" give the current figures, from T5 and lane run
+R6. The lane is signed off (R6), the top is not (see "Open misses").
 
 Outline and floorplan
 ---------------------
@@ -461,6 +462,9 @@ an estimate.
 Results
 -------
 
+Top figures are from run T5, the lane's from R6, and timing across the
+hierarchy from flat timing of T5 with R6's netlist and parasitics (T5+R6).
+
 .. list-table::
    :header-rows: 1
 
@@ -471,45 +475,45 @@ Results
    * - Outline
      - a rectangle about four times as wide as tall
      - 823.824 x 199.800 um (4.1 to 1), lane 87.696 x 96.120 um
-     - T4, R5
+     - T5, R6
    * - Utilization
      - 52% at the top, 58% in the lane
-     - 52.5%, 57.2%
-     - T4, R5
+     - 52.5%, 57.5%
+     - T5, R6
    * - Cells
      - about 15,000 at the top, 24,000 a lane
-     - top 29,376 at synthesis and 39,854 routed, lane 24,720 and 26,600
-     - P1 and T4, R5
+     - top 29,376 at synthesis and 38,709 routed, lane 24,720 and 26,909
+     - P1 and T5, R6
    * - ``clk_core`` setup at SS
      - met
-     - -13.6 ps at the top, +26.5 ps in the lane, -79.6 ps flat
-     - T4, R5, T4+R5
+     - +28.9 ps at the top, +31.7 ps in the lane, +4.6 ps flat
+     - T5, R6, T5+R6
    * - Hold at SS and FF
      - met
-     - -8.5 ps at FF at the top, +5.1 ps in the lane, -8.5 ps at FF flat
-     - T4, R5, T4+R5
+     - +5.0 ps at FF at the top, +3.0 ps in the lane, -0.4 ps at FF flat
+     - T5, R6, T5+R6
    * - Regional gate enable slack
      - met at SS and FF
-     - setup at least +301.6 ps, hold at least +210.9 ps
-     - T4+R5
+     - setup at least +288.4 ps, hold at least +213.2 ps
+     - T5+R6
    * - SLVT share
      - at most 35%
-     - 1.4% at the top, 0.9% in the lane
-     - T4, R5
+     - 0.9% at the top, 0.7% in the lane
+     - T5, R6
    * - Core flops behind a clock gate
      - at least 85%
      - 95.8% at the top, 96.0% in the lane
-     - T4, R5
+     - synthesis, unchanged since T4 and R5
    * - Routing
      - clean
-     - 0 violations from the router at both levels, and the lane passes
-       sign-off drc and lvs
-     - T4, R5
+     - 0 violations from the router at both levels; the lane passes
+       sign-off drc and lvs, the top lvs
+     - T5, R6
    * - Sign-off
      - SIGNOFF PASS at every level
-     - lane SIGNOFF OPEN (clocks open), top SIGNOFF FAIL with 24 checks
-       passing
-     - R5, T2
+     - lane SIGNOFF PASS (27 checks); the top has no whole run on T5
+       (T2's gave SIGNOFF FAIL)
+     - R6, T2
 
 Open misses
 -----------
@@ -521,47 +525,30 @@ Open misses
      - Figure
      - Run
      - What it means for the chip
-   * - Setup into the lanes' beat inputs
-     - -13.6 ps at the top (2 endpoints into ``u_lane7/sec_data``), -79.6 ps
-       flat (44 endpoints, gearbox into the lanes' beat skid)
-     - T4, T4+R5
-     - ``clk_core`` at 1.125 GHz is not yet met at SS. The lane's timing
-       view is optimistic on these inputs, so the chip should time the
-       macro flat, with both levels' netlists and parasitics.
-   * - Hold on scan paths at FF
-     - -8.5 ps at the top on its own chain (``u_status.stat_error`` into
-       the descriptor skid's scan input), and -6.9, -4.5 and -2.3 ps from
-       ``scan_in[44]``, ``scan_in[71]`` and ``scan_in[53]`` into the
-       ``ch_clk`` chains of lanes 4, 7 and 5. Flat, -8.5 ps at 11 endpoints.
-     - T4, T4+R5
-     - The chip's drivers of ``scan_in[44]``, ``[71]`` and ``[53]`` need up
-       to 6.9 ps of hold delay at FF beyond the 0 ps budget. The internal
-       path needs a fix in the macro.
-   * - SRAM write inputs at FF
-     - -3.8 ps flat at lane 4's bank 3 (an estimate)
-     - T4+R5
-     - Rests on the SRAM's typical-only model.
-   * - ``clk_core`` insertion floor
-     - 478.1 ps at the earliest flops of lanes 0 and 3, against 480 ps
-     - T4+R5
-     - The chip sees the macro's early edge 1.9 ps sooner than the window
+   * - Lane clock pins' spread
+     - 288.7 to 317.1 ps at SS, 28.4 ps apart against 20 ps
+     - T5+R6
+     - Inside the macro. Lane 2's flops run up to 28 ps earlier than the
+       others'.
+   * - ``clk_core`` insertion floor and skew
+     - top registers from 469.8 ps against 480 ps; skew 111.5 ps against
+       100 ps
+     - T5+R6
+     - The chip sees the macro's early edge 10.2 ps sooner than the window
        allows.
+   * - Hold at the SRAM write inputs at FF
+     - -0.4 ps flat on 2 paths from ``u_lane2`` into ``g_lane[2].g_bank[2]``
+       (an estimate)
+     - T5+R6
+     - Rests on the SRAM's typical-only model.
    * - Slew at the top
-     - 8 pins over 320 ps at SS, worst 429 ps on the path from
-       ``rst_ch_n[6]`` to its synchronizer
-     - T4
-     - Inside the macro. That reset path keeps 552.5 ps of its 888 ps
-       bound.
-   * - Clock edge in the lane
-     - one ``ch_clk`` buffer gives 62.2 ps edges at TT against 60 ps, at 8
-       drain flops
-     - R5
-     - Needs a new clock tree, and so a new route, of the lane.
+     - 1 pin over 320 ps at SS (353 ps on a beat bit to the gearboxes)
+     - T5
+     - Inside the macro.
    * - Sign-off of the top
-     - The whole ``signoff run`` on record is T2's (SIGNOFF FAIL, 24
-       checks passing). T4 has ``--only`` runs, and the top cannot pass
-       while the lane is open.
-     - T2, T4
+     - No whole ``signoff run`` on T5; the ``--only`` checks that finished
+       (lock, size, structure, equiv, crossings, placement, lvs) pass.
+     - T5, T2
      - The macro is delivered from its best routed database, not signed
        off.
 
