@@ -547,7 +547,7 @@ Open misses
      - Inside the macro.
    * - Sign-off of the top
      - No whole ``signoff run`` on T5; the ``--only`` checks that finished
-       (lock, size, structure, equiv, crossings, placement, lvs) pass.
+       (lock, size, structure, equiv, crossings, placement, lvs, drc) pass.
      - T5, T2
      - The macro is delivered from its best routed database, not signed
        off.

@@ -123,6 +123,6 @@ Sign-off
 
 Two ``--only`` runs were started on T5 at commit 47b9602's inputs, one of
 the layout, logic and timing checks and one of DRC alone. By the landing
-lock, size, structure, equiv, crossings, placement and lvs had passed; the
-timing checks, grid, routing and DRC had not ended. The top's whole run
+lock, size, structure, equiv, crossings, placement, lvs and drc (3,240 s)
+had passed; the timing checks, grid and routing had not ended. The top's whole run
 has not been made on T5.
