@@ -507,7 +507,7 @@ hierarchy from flat timing of T5 with R6's netlist and parasitics (T5+R6).
    * - Routing
      - clean
      - 0 violations from the router at both levels; the lane passes
-       sign-off drc and lvs, the top lvs
+       sign-off drc and lvs, the top drc and lvs
      - T5, R6
    * - Sign-off
      - SIGNOFF PASS at every level

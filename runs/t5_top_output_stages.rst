@@ -126,3 +126,7 @@ the layout, logic and timing checks and one of DRC alone. By the landing
 lock, size, structure, equiv, crossings, placement, lvs and drc (3,240 s)
 had passed; the timing checks, grid and routing had not ended. The top's whole run
 has not been made on T5.
+
+The sign-off run's own func-mode timing reports, read before its slack
+check ended, give setup +28.3 ps at SS and hold +11.5 ps at SS and +5.0 ps
+at FF, and the one slew miss at SS (``place8048/A``, 353 ps against 320 ps).
