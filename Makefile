@@ -92,7 +92,7 @@ $(1)-route: $(1)-grt
 
 # Timing ECO on the extracted routed database
 $(1)-eco: $(1)-route $(if $(6),ple_lane-final-views)
-	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_route.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(6) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
+	$(RUN) $(2) 5_5_eco "flow/5_5_eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_route.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/$(1)/settings.tcl flow/$(1)/closing.tcl $(wildcard flow/$(1)/eco.tcl) $(6) sdc/$(1)_func.sdc $(2)/5_4_route.odb" "$(2)/5_5_eco.odb" \
 	  env LEVEL=$(1) LEVEL_DIR=$(2) $(7) ECO_REPAIR=$$(ECO_REPAIR) ECO_ROUNDS=$$(ECO_ROUNDS) $(OPENROAD) -no_init -no_splash -exit flow/5_5_eco.tcl
 
 # Filler, final database, DEF, netlist and SPEF, then timing on the SPEF

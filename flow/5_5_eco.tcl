@@ -53,9 +53,14 @@ report_corner_timing eco_before_repair $corners
 # ECO's detailed routing takes as long as the first pass (run R1's lane: 43
 # minutes on three threads for the first iteration)
 source $flow_dir/eco_vt.tcl
+# A level's own ECO steps: a clock trim ahead of the repairs
+if {[file exists $flow_dir/$level/eco.tcl]} {
+  source $flow_dir/$level/eco.tcl
+}
 unset_case_analysis [get_ports scan_en]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
-  ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0) + [llength [eco_clock_edge_pins]]}]
+  ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0) + [llength [eco_clock_edge_pins]] + \
+  ([info commands eco_clock_trim_needed] ne "" && [eco_clock_trim_needed])}]
 set_case_analysis 0 [get_ports scan_en]
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "vt"}]
 if {$repair ni {vt buffer 0}} {

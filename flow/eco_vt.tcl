@@ -142,11 +142,34 @@ proc eco_fixed {name} {
   return 0
 }
 
+# Clock edges may be mended on cells that hold repair leaves alone, when
+# the level lists its own set (eco_edge_fixed_cells)
+proc eco_edge_fixed {name} {
+  if {![info exists ::eco_edge_fixed_cells]} {
+    return [eco_fixed $name]
+  }
+  foreach pattern $::eco_edge_fixed_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_vt_swaps {} {
   global corners setup_margin hold_margin eco_swapped
   set block [ord::get_db_block]
   set instances [eco_instances]
   unset_case_analysis [get_ports scan_en]
+
+  # A level's clock trim (flow/LEVEL/eco.tcl) comes first
+  set trim_swaps 0
+  if {[info commands eco_clock_trim] ne ""} {
+    foreach {name master} [eco_clock_trim] {
+      lappend eco_swapped $name $master
+      incr trim_swaps
+    }
+  }
 
   # Slew
   set slew_swaps 0
@@ -196,7 +219,7 @@ proc eco_vt_swaps {} {
   set edge_drivers {}
   foreach pin [eco_clock_edge_pins] {
     set driver [eco_driver [eco_iterm $instances $pin]]
-    if {$driver ne "NULL" && ![eco_fixed [$driver getName]] && [eco_sl_master $driver] ne ""} {
+    if {$driver ne "NULL" && ![eco_edge_fixed [$driver getName]] && [eco_sl_master $driver] ne ""} {
       dict set edge_drivers [$driver getName] $driver
     }
   }
@@ -275,6 +298,7 @@ proc eco_vt_swaps {} {
   set hold [eco_worst $corners -min]
   set setup [eco_worst $corners -max]
   set_case_analysis 0 [get_ports scan_en]
-  return [format "threshold swaps: %d for slew, %d for clock edges, %d for hold; pins over the slew limit left: %d; clock pins over %.0f ps left: %d; scan enable free: worst setup %.1f ps, worst hold %.1f ps" \
-    $slew_swaps $edge_swaps $hold_swaps $slew_left $::clock_edge_limit $edge_left $setup $hold]
+  set trim [expr {[info commands eco_clock_trim] ne "" ? "$trim_swaps for the clock trim, " : ""}]
+  return [format "threshold swaps: %s%d for slew, %d for clock edges, %d for hold; pins over the slew limit left: %d; clock pins over %.0f ps left: %d; scan enable free: worst setup %.1f ps, worst hold %.1f ps" \
+    $trim $slew_swaps $edge_swaps $hold_swaps $slew_left $::clock_edge_limit $edge_left $setup $hold]
 }

@@ -4,6 +4,8 @@
 # names and contents and of the settings passed in STAGE_SETTINGS, so restored
 # build folders and fresh checkouts with new dates are not rebuilt.
 # usage: run_stage.sh DIR STAGE "INPUTS" "OUTPUTS" COMMAND...
+# With STAGE_CHECK=1 in the environment nothing runs; each stage prints
+# whether it is up to date or would run.
 set -euo pipefail
 
 dir=$1 stage=$2 inputs=$3 outputs=$4
@@ -29,6 +31,11 @@ for file in $outputs; do
 done
 if (( current )); then
   echo "$stage: up to date ($dir)"
+  exit 0
+fi
+# STAGE_CHECK=1 only says which stages would run
+if [[ ${STAGE_CHECK:-0} == 1 ]]; then
+  echo "$stage: would run ($dir)"
   exit 0
 fi
 

@@ -9,21 +9,23 @@
 source $flow_dir/$level/clock_groups.tcl
 
 # Aims in extracted terms, at SS. The top's registers and SRAM write
-# clocks go to register_aim, low in the window of 480 to 595 ps. Each lane
-# pin is set so that the lane's earliest flop comes no earlier than the
-# latest of the top's registers that launch into it (its output stage), as
-# far as the lane's latest flop stays below lane_ceiling. The lane's own
-# insertion range is read from its timing view. The balance works on
-# placement estimates, which read the trunk slow: against the flat clock
-# report of run T4 the top's registers sat 46 ps below their estimate, the
-# SRAM write clocks 65 ps, and the lane pins 50 to 71 ps, lane by lane
-# (routes from the gates to the pins differ).
+# clocks go to register_aim, low in the window of 480 to 595 ps. The lane
+# pins share one target, since their spread may be 20 ps at most: it is set
+# so that each lane's earliest flop comes no earlier than the latest of the
+# top's registers that launch into it (its output stage), as far as the
+# lane's latest flop stays below lane_ceiling. The lane's own insertion
+# range is read from its timing view. The balance works on placement
+# estimates, which read the trunk slow: against the flat clock report of
+# run T5 the top's registers sat about 46 ps below their estimate, the
+# SRAM write clocks 65 ps, and the lane pins 62.5 to 71.8 ps (68.4 on
+# average). Run T4's figures for the lane pins, taken lane by lane, were
+# off by up to 17 ps in T5, so the lanes share the average.
 set register_aim 510.0
 set lane_floor 485.0
 set lane_ceiling 590.0
 set register_offset 46.0
 set write_offset 65.0
-set lane_pin_offsets {0 70.0 1 67.0 2 50.5 3 56.2 4 64.4 5 64.0 6 68.3 7 71.1}
+set lane_pin_offset 68.4
 set register_insertion [expr {$register_aim + $register_offset}]
 set write_insertion [expr {$register_aim + $write_offset}]
 set delay_step 20.0
@@ -49,18 +51,21 @@ dict for {lane inst} $clock_lanes {
   dict set launch_pins $lane $pins
 }
 
-# Lane pin targets in estimate terms from the launching registers' latest
-# arrival
+# The lane pins' common target in estimate terms, from the launching
+# registers' latest arrival in each lane's output stage
 proc lane_pin_targets {} {
   global clock_lanes launch_pins register_offset lane_core_early lane_core_late lane_floor \
-    lane_ceiling lane_pin_offsets
-  set targets {}
+    lane_ceiling lane_pin_offset
+  set launch_pin 0.0
   dict for {lane inst} $clock_lanes {
     lassign [arrival_range [dict get $launch_pins $lane] SS] early late
     set launch [expr {$late - $register_offset}]
-    set pin [expr {max($launch, $lane_floor) - $lane_core_early}]
-    set pin [expr {min($pin, $lane_ceiling - $lane_core_late)}]
-    dict set targets $lane [expr {$pin + [dict get $lane_pin_offsets $lane]}]
+    set launch_pin [expr {max($launch_pin, max($launch, $lane_floor) - $lane_core_early)}]
+  }
+  set pin [expr {min($launch_pin, $lane_ceiling - $lane_core_late) + $lane_pin_offset}]
+  set targets {}
+  dict for {lane inst} $clock_lanes {
+    dict set targets $lane $pin
   }
   return $targets
 }
@@ -177,35 +182,68 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Fine trim of the lane pins. One delay buffer is about 20 ps, as wide as
 # the lane pins' whole window of 20 ps (run T3: 22.7 ps apart once
-# extracted), so the last buffer of each lane's chain, which drives the lane
-# pin, takes the size that brings the pin's estimate nearest its target.
-# A lane within 2 ps of its target keeps its buffer (run T4's trial on the
-# globally routed lane's views: 56 trials took 16 minutes on four threads).
+# extracted; run T5: 28.4 ps, lane 2 one buffer short, since the rounds
+# take the nearest count and the trim could only speed a chain up). A lane
+# more than 2 ps short of its target gets one more buffer; then the last
+# buffer of its chain, and if need be the one before it, takes the size
+# that brings the pin's estimate nearest the target. A swap keeps the
+# placement and the wires' estimates, so each trial needs only the timer.
 set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx10_ASAP7_75t_L}
+proc chain_length {name} {
+  set count 0
+  while {[$::block findInst ${name}_$count] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+set lengthened 0
+dict for {lane inst} $clock_lanes {
+  dict set lane_count $lane [chain_length clk_lane_delay_$lane]
+  set pin "[$inst getName]/clk_core"
+  if {[mean_arrival [list $pin]] < [dict get $lane_pin_targets $lane] - 2.0} {
+    dict incr lane_count $lane
+    lassign [um_point [find_cell clk_sram_write_$lane]] x
+    set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $halo_y + 1.0}]
+    set_delay_chain clk_lane_delay_$lane $inst [dict get $lane_count $lane] clk_core [list $x $y]
+    incr lengthened
+  }
+}
+if {$lengthened} {
+  update_arrivals
+}
 set trim_report {}
-update_arrivals
 dict for {lane inst} $clock_lanes {
   set count [dict get $lane_count $lane]
   set target [dict get $lane_pin_targets $lane]
   set pin "[$inst getName]/clk_core"
-  set last [$block findInst clk_lane_delay_${lane}_[expr {$count - 1}]]
-  set arrival [mean_arrival [list $pin]]
-  if {!$count || $last eq "NULL" || abs($arrival - $target) < 2.0} {
-    lappend trim_report [format "%d: %.1f/%.1f kept" $lane $arrival $target]
-    continue
-  }
-  set best ""
-  foreach master $trim_masters {
-    $last swapMaster [$db findMaster $master]
-    update_arrivals
-    set error [expr {abs([mean_arrival [list $pin]] - $target)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $master $error]
+  set steps {}
+  foreach index [list [expr {$count - 1}] [expr {$count - 2}]] {
+    if {$index < 0} break
+    set buffer [$block findInst clk_lane_delay_${lane}_$index]
+    if {$buffer eq "NULL"} {
+      error "no delay buffer clk_lane_delay_${lane}_$index"
     }
+    if {abs([mean_arrival [list $pin]] - $target) < 2.0} break
+    set best ""
+    foreach master $trim_masters {
+      $buffer swapMaster [$db findMaster $master]
+      sta::worst_slack_cmd max
+      set error [expr {abs([mean_arrival [list $pin]] - $target)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $master $error]
+      }
+    }
+    $buffer swapMaster [$db findMaster [lindex $best 0]]
+    sta::worst_slack_cmd max
+    lappend steps "$index [lindex $best 0]"
   }
-  $last swapMaster [$db findMaster [lindex $best 0]]
-  update_arrivals
-  lappend trim_report [format "%d: %.1f/%.1f %s" $lane [mean_arrival [list $pin]] $target [lindex $best 0]]
+  lappend trim_report [format "%d: %.1f/%.1f chain %d %s" $lane [mean_arrival [list $pin]] $target $count \
+    [expr {[llength $steps] ? [join $steps {, }] : "kept"}]]
 }
-puts "  lane pins after the trim (arrival/target/last buffer): [join $trim_report {, }]"
+update_arrivals
+puts "  lane pins after the trim (arrival/target/chain/sizes): [join $trim_report {; }]"
+dict for {lane inst} $clock_lanes {
+  lappend trimmed [format "%d: %.1f" $lane [mean_arrival [list "[$inst getName]/clk_core"]]]
+}
+puts "  lane pins after the trim, placement estimates: [join $trimmed {, }]"

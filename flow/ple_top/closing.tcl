@@ -15,19 +15,26 @@ set clock_tree_options {}
 
 # Repair margins in ps. Setup on the extracted top read 38 ps below its
 # global route figure in run T3 (part of it from newer lane views), so
-# setup is repaired with 20 ps to spare.
+# setup is repaired with 20 ps to spare. Hold read up to 8 ps below its
+# global route figure once extracted (run T5: 2.3 ps at FF on paths
+# repaired to 10 ps), and the ECO no longer repairs hold in the clock trees.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 15
 
 # Slew and capacitance repair on the global routes keeps this share (in %)
 # of the limits free: five pins read above 320 ps on extraction after the
 # ECO of run T3.
 set grt_slew_margin 20
 
-# The ECO's hold swaps leave the planned trunk, its branches and the
-# balance's delay chains alone: in run T3, 83 of its 525 swaps sat in the
-# chains below the top's clock gates and moved whole groups earlier.
-set eco_fixed_cells {clk_trunk_* clk_column_* clk_sram_write_* ch_clk_* clk_lane_delay_* *_delay_* *u_lane_gate.u_gate*}
+# The ECO's hold swaps leave every clock cell alone: the planned trunk, its
+# branches, the balance's delay chains, the register trees and the clock
+# gates. In run T3, 83 of its 525 swaps sat in the chains below the top's
+# clock gates and moved whole groups earlier; in run T5, 202 swaps in the
+# register trees took the top's registers down to 469.8 ps, under the
+# 480 ps floor of clk_core insertion. Hold is met with margin before
+# routing instead (hold_margin, scan_hold_extra).
+set eco_fixed_cells {clk_trunk_* clk_column_* clk_sram_write_* ch_clk_* clk_lane_delay_* *_delay_*
+  *u_lane_gate.u_gate* clkbuf_* *.u_gate.u_icg}
 
 # Global routing: tracks kept free for the detailed router on each layer.
 # The platform's flat 25% left 2,380 edges overflowing on M4 and M6 at the
@@ -40,10 +47,16 @@ set routing_adjustment {M2 0.45 M3 0.35 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 # from repair_design. At the top it runs from the north edge to the eight
 # regional gates and to the top's scan flops, and after routing it reached
 # 534 ps at lane 0's gate (run T2), so every repair_design of the top's
-# stages runs with the scan enable free.
+# stages runs with the scan enable free. Nets longer than 150 um get
+# buffers: in run T5 a BUFx2 drove one beat bit 170 um to three loads, read
+# below 256 ps at global route and 380 ps at SS once extracted.
+set max_wire_length 150
 if {[info commands flow_repair_design] eq ""} {
   rename repair_design flow_repair_design
   proc repair_design {args} {
+    if {"-max_wire_length" ni $args} {
+      lappend args -max_wire_length $::max_wire_length
+    }
     unset_case_analysis [get_ports scan_en]
     flow_repair_design {*}$args
     set_case_analysis 0 [get_ports scan_en]
@@ -89,25 +102,32 @@ proc after_clock_tree {} {
   }
 }
 
-# Hold repair keeps more margin on the scan inputs that run straight into
-# the lanes: run T4 repaired them with 10 ps to spare at global route and
-# read -8.5 ps at FF once extracted, from scan_in into the lanes' ch_clk
-# chains. For the repair only, their minimum input delay goes below the
+# Hold repair keeps more margin on the scan inputs: run T4 repaired them
+# with 10 ps to spare at global route and read -8.5 ps at FF once
+# extracted, from scan_in into the lanes' ch_clk chains, and run T5 read
+# -6.3 ps at SS from scan_in[73] into a gearbox's chain. For the repair
+# only, the minimum input delay of every scan input goes below the
 # constraints' 0 ps by this much, so that delay cells go on these paths.
 set scan_hold_extra 25.0
 
 # Each clock's reference is found once a session: at_mean_arrival walks
 # every register of the clock, which took minutes for the 64 clk_core chains
-set lane_scan_references {}
-proc set_lane_scan_min {delay} {
-  global lane_scan_references
-  for {set chain 0} {$chain < 72} {incr chain} {
+set scan_references {}
+proc set_scan_min {delay} {
+  global scan_references
+  for {set chain 0} {$chain < 81} {incr chain} {
     set lane [expr {$chain / 9}]
-    set clock [expr {$chain % 9 == 8 ? "ch_clk$lane" : "clk_core"}]
-    if {![dict exists $lane_scan_references $clock]} {
-      dict set lane_scan_references $clock [at_mean_arrival $clock]
+    if {$chain == 80} {
+      set clock cfg_clk
+    } elseif {$chain < 72 && $chain % 9 == 8} {
+      set clock ch_clk$lane
+    } else {
+      set clock clk_core
     }
-    set_input_delay {*}[dict get $lane_scan_references $clock] -min $delay [get_ports "scan_in\[$chain\]"]
+    if {![dict exists $scan_references $clock]} {
+      dict set scan_references $clock [at_mean_arrival $clock]
+    }
+    set_input_delay {*}[dict get $scan_references $clock] -min $delay [get_ports "scan_in\[$chain\]"]
   }
 }
 
@@ -117,9 +137,9 @@ if {[info commands gate_repair_timing] eq ""} {
     if {"-hold" ni $args} {
       return [gate_repair_timing {*}$args]
     }
-    set_lane_scan_min [expr {-$::scan_hold_extra}]
+    set_scan_min [expr {-$::scan_hold_extra}]
     set code [catch {gate_repair_timing {*}$args} result options]
-    set_lane_scan_min 0
+    set_scan_min 0
     return -options $options $result
   }
 }
