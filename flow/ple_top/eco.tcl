@@ -2,12 +2,23 @@
 # repairs. The balance sets the lane clock pins on placement estimates,
 # which sat 62.5 to 71.8 ps above the extracted pins lane by lane in run
 # T5, so the pins can land about 10 ps apart before the trim's own error;
-# their spread may be 20 ps at most. The delay buffers of a late lane's
-# chain become SLVT one at a time, from the lane pin back, until the lane
-# is within trim_window of the earliest. A swap stays only if the worst
-# hold slack stays at or above the lesser of its value before and the hold
-# margin, and setup keeps its floor.
+# their spread may be 20 ps at most. The balance also lets the lanes' latest
+# flops reach 590 ps on the average offset, close to the 595 ps limit. The
+# delay buffers of a lane's chain become SLVT one at a time, from the lane
+# pin back, until the lane pin is within trim_window of the earliest and
+# no later than lane_insertion_limit less the lane's latest internal
+# latency from its view (the view read 3.4 ps below flat timing in T5). A
+# swap stays only if the worst hold slack stays at or above the lesser of
+# its value before and the hold margin, and setup keeps its floor.
 set trim_window 8.0
+set lane_insertion_limit 585.0
+
+# SS arrival at a pin once the timer is up to date: a vertex's paths are
+# read as they stand, and a swap or a case analysis leaves them stale
+proc trim_arrival {pin} {
+  sta::worst_slack_cmd max
+  return [corner_arrival $pin SS]
+}
 
 proc lane_pin_arrivals {} {
   if {![info exists ::clock_lanes]} {
@@ -15,14 +26,23 @@ proc lane_pin_arrivals {} {
   }
   set arrivals {}
   dict for {lane inst} $::clock_lanes {
-    dict set arrivals $lane [corner_arrival "[$inst getName]/clk_core" SS]
+    dict set arrivals $lane [trim_arrival "[$inst getName]/clk_core"]
   }
   return $arrivals
 }
 
+# Latest allowed lane pin arrival for each lane
+proc lane_pin_limit {arrivals} {
+  lassign [lane_view_range clk_core] early late
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set limit [expr {min($earliest + $::trim_window, $::lane_insertion_limit - $late)}]
+  return $limit
+}
+
 proc eco_clock_trim_needed {} {
-  set arrivals [dict values [lane_pin_arrivals]]
-  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] > $::trim_window}]
+  set arrivals [lane_pin_arrivals]
+  set limit [lane_pin_limit $arrivals]
+  return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] > $limit}]
 }
 
 # Returns instance and new master of each swap kept
@@ -31,6 +51,7 @@ proc eco_clock_trim {} {
   set swaps {}
   set arrivals [lane_pin_arrivals]
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set limit [lane_pin_limit $arrivals]
   set lines {}
   dict for {lane inst} $clock_lanes {
     set pin "[$inst getName]/clk_core"
@@ -40,7 +61,7 @@ proc eco_clock_trim {} {
     }
     set kept 0
     for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
-      if {[corner_arrival $pin SS] <= $earliest + $::trim_window} break
+      if {[trim_arrival $pin] <= $limit} break
       set buffer [$block findInst clk_lane_delay_${lane}_$index]
       set twin [eco_sl_master $buffer]
       if {$twin eq ""} continue
@@ -57,10 +78,10 @@ proc eco_clock_trim {} {
       }
     }
     lappend lines [format "lane %d: %.1f to %.1f ps, %d of %d delay buffers to SLVT" $lane \
-      [dict get $arrivals $lane] [corner_arrival $pin SS] $kept $count]
+      [dict get $arrivals $lane] [trim_arrival $pin] $kept $count]
   }
   set channel [open $reports/eco_clock_trim.txt w]
-  puts $channel [format "lane clk_core pins at SS, extracted; earliest %.1f ps, window %.1f ps" $earliest $::trim_window]
+  puts $channel [format "lane clk_core pins at SS, extracted; earliest %.1f ps, limit %.1f ps" $earliest $limit]
   puts $channel [join $lines \n]
   close $channel
   puts "ECO clock trim: [join $lines {; }]"
