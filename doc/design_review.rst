@@ -274,3 +274,15 @@ shows it.
        checks (run V1), and the output stages of L2 keep the wires to the
        lane pins short.
      - run V1, top run T5
+   * - L5
+     - The balance set the lane clock pins on placement estimates, which
+       missed the extracted pins by 50 to 72 ps lane by lane, differently
+       in each run, so the pins landed 28.4 ps apart in T5. The ECO's hold
+       swaps then turned register-tree buffers to SLVT and took the top's
+       registers under the 480 ps floor.
+     - high
+     - The lanes share one balance target, and the ECO sets the lane pins
+       last, on the extracted database, by SLVT swaps in their delay
+       chains. The ECO leaves every clock cell to hold repair, which is met
+       with more margin before routing.
+     - top run T6 (lane pins 4.5 ps apart, skew 97.2 ps)

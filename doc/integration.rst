@@ -232,7 +232,7 @@ The ``clk_core`` window is where the chip's write buffer and channel
 encoders are matched. The chip must balance its own ``clk_core`` sinks that
 exchange data with the macro to the pin arrival plus 480 to 595 ps at SS.
 The macro's trunk reaches the regional gate above each lane at 177 to 192 ps
-at SS (T4) and pads the rest so that every register lands in the window. In scan
+at SS (T4, T6) and pads the rest so that every register lands in the window. In scan
 shift every clock runs at 100 MHz, and ``scan_en`` opens every regional
 gate.
 
@@ -244,23 +244,25 @@ gate.
      - FF
      - Run
    * - ``clk_core``, every flop and macro pin
-     - 478.1 to 551.6 (skew 73.5)
-     - 311.2 to 361.7 (skew 50.5)
-     - T4+R5
+     - 486.1 to 583.3 (skew 97.2)
+     - 304.4 to 384.1 (skew 79.7)
+     - T6+R6
    * - ``clk_core``, the eight lane clock pins
-     - 286.2 to 301.6 (15.4 apart)
-     - 189.9 to 196.1
-     - T4+R5
+     - 319.2 to 323.7 (4.5 apart)
+     - 208.8 to 216.1 (7.3 apart)
+     - T6+R6
    * - ``ch_clk[i]``, lane flops and SRAM read clocks
-     - 165.7 to 203.6 (skew at most 35.9)
-     - 110.3 to 136.6
-     - T4+R5
+     - 158.9 to 198.6 (skew at most 38.3)
+     - 99.2 to 132.2 (skew at most 32.5)
+     - T6+R6
    * - ``cfg_clk``, register port flops
      - 132.4 to 156.7
      - 90.9 to 106.7
      - T4
 
-The earliest flops of lanes 0 and 3 are 1.9 ps under the 480 ps floor (T4+R5).
+The lane pins are set last, on the extracted routed database, by threshold
+swaps in their delay chains (run T6). The figures of T6+R6 come from the
+clock report of ``scripts/flat_timing`` (``runs/clock_report_t6.txt``).
 
 Port budgets
 ------------
@@ -555,13 +557,21 @@ Open misses
 Hand-off
 --------
 
-``make ple_top-handoff`` collects the top's GDS, netlist, extracted SPEF and
-the SDC of both modes (``func`` and ``shift``), and ``make ple_lane-handoff``
-the lane's, with the lane's LEF and Liberty views (SS, FF and TT). The top's
-GDS holds the lanes' layout. The kit's ``fakeregfile_128x64`` has no layout,
-so the 32 SRAMs are empty cells in it, and the chip supplies their layout.
-The top's netlist instantiates ``ple_lane``, whose netlist comes with the
-lane's hand-off. The flow writes no abstract or timing model of ``ple_top``
-itself, so the chip reads the macro's outline and pins from its DEF or GDS
-and times it from both netlists. The lane (R5) has been through its hand-off
-target, and T4 has not.
+``make handoff`` collects, for each level, the GDS, the final netlist, the
+extracted SPEF (one set of extraction rules serves SS and FF, so it is
+copied once for each), the SDC of both modes (``func`` and ``shift``), and
+the level's LEF abstract and Liberty models at SS, FF and TT, each model
+written in a session with one corner loaded, from the functional SDC
+without driving cells. The top's GDS holds the lanes' layout. The kit's
+``fakeregfile_128x64`` has no layout, so the 32 SRAMs are empty cells in
+it, and the chip supplies their layout. The top's netlist instantiates
+``ple_lane``, whose netlist comes with the lane's hand-off.
+
+The lane's models are tabled over data and clock slew with the derates in
+their checks (run V1: within 5 ps of flat timing). The top's models come
+from ``write_timing_model``: against flat timing of T4 they read setup
+within about 50 ps, optimistic on inputs, and hold on the channel outputs
+up to 260 ps optimistic (``runs/handoff_views_t4.rst``). The chip should
+time hold across the macro's boundary from the netlists and SPEFs, as
+``scripts/flat_timing`` does, and not from the top's Liberty models. The
+comparison has not been repeated on T6.

@@ -7,8 +7,9 @@ record and CRC into the codeword payloads of a four-plane flash stripe at the
 code rate of its die's wear class, and hands the laid-out words to eight flash
 channels. It is built in ASAP7 for a 1.125 GHz core clock as eight copies of one
 hardened lane (``ple_lane``, instances ``u_lane0`` to ``u_lane7``) under a top
-level (``ple_top``). Once routed it has 252,654 cells and 32 SRAMs in all
-(runs R5 and T4), against about 207,000 cells planned. What is seen at the
+level (``ple_top``). Once routed it has 258,561 cells and 32 SRAMs in all
+(runs R6 and T6: 26,909 in each lane and 43,289 at the top), against about
+207,000 cells planned. What is seen at the
 ports and registers is given in the *Erigeron-PLE interface*, and what the chip
 needs to place and connect it in the *Erigeron-PLE integration notes*.
 
@@ -435,8 +436,9 @@ bits of descriptors, whose lane field is not kept. These 12,232 flops alone
 are close to the plan's estimate of 15,000 cells for the whole top, and each
 gearbox also reads its 20 words through a 64-bit AND-OR multiplexer. The top
 therefore came out at 29,376 cells at synthesis (P1) against that estimate,
-within the limit of 30,000, and at 39,854 cells once routed with the clock
-trunk, its taps and the hold buffers (T4). The parts below are counted by
+within the limit of 30,000, and at 43,289 cells once routed with the clock
+trunk, its taps, the buffers of nets over 150 um and the hold buffers (T6;
+39,854 in T4). The parts below are counted by
 module in T4's synthesis, before flattening.
 
 ================================================  ===========================
@@ -679,19 +681,20 @@ arrival of the taps.
 =======================================  ==============================  ==============================
 Point (SS)                               Plan                            Measured
 =======================================  ==============================  ==============================
-Trunk taps and regional gate clock pins  about 200 ps                    177.2 to 191.5 ps (T4)
+Trunk taps and regional gate clock pins  about 200 ps                    177.4 to 192.3 ps (T6)
 Through the gate                         about 40 ps                     29.5 to 35.3 ps (T4)
-Gate to lane pin, with padding           about 95 ps, lane pin near      lane pins 286.2 to 301.6 ps
-                                         335 ps                          (T4+R5)
-Inside the lane                          about 200 ps, flops near        191.4 to 282.4 ps (R5), flops
-                                         535 ps                          478.1 to 551.2 ps (T4+R5)
-SRAM write clocks                        padded to about 535 ps          522.3 to 549.9 ps (T4+R5)
-Top flops                                padded to about 535 ps          499.0 to 551.6 ps (T4+R5)
+Gate to lane pin, with padding           about 95 ps, lane pin near      lane pins 319.2 to 323.7 ps
+                                         335 ps                          (T6+R6)
+Inside the lane                          about 200 ps, flops near        flops 513.2 to 583.3 ps
+                                         535 ps                          (T6+R6)
+SRAM write clocks                        padded to about 535 ps          504.5 to 529.1 ps (T6+R6)
+Top flops                                padded to about 535 ps          486.1 to 547.6 ps (T6+R6)
 =======================================  ==============================  ==============================
 
 The lane's own tree came out deeper than planned, so its pins sit earlier.
-T4+R5 is the flat timing of top run T4 with the netlist and parasitics of lane
-run R5.
+T6+R6 is the flat timing of top run T6 with the netlist and parasitics of lane
+run R6 (``runs/clock_report_t6.txt``); the skew over every ``clk_core`` flop
+and macro pin is 97.2 ps.
 
 The gate enable is the tightest clock-to-clock path of the top. Its flop is
 clocked at about 535 ps and the gate at about 200 ps, so an enable launched at

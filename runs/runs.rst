@@ -211,3 +211,15 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (router)
      - 
      - t5_top_output_stages.rst
+   * - T6
+     - d6e87db to 44b9e8d
+     - ple_top
+     - from scan on R6's final views, ECO with the lane pin trim; GDS;
+       flat timing and clock report; whole sign-off
+     - +1.5
+     - 0
+     - +0.9 (FF); flat +0.9 (FF)
+     - 0
+     - 0 (router)
+     - 9,135
+     - t6_top_clock_trim.rst
