@@ -16,8 +16,8 @@ signoff:
 # Build
 	@$(call signoff_step,build,$(MAKE) -k handoff)
 # Sign-off command
-	@$(call signoff_step,signoff-ple_lane,$(SIGNOFF) run signoff/ple_lane.toml --out $(SIGNOFF_OUT)/ple_lane)
-	@$(call signoff_step,signoff-ple_top,$(SIGNOFF) run signoff/ple_top.toml --out $(SIGNOFF_OUT)/ple_top)
+	@$(call signoff_step,signoff-ple_lane,$(SIGNOFF) run signoff/ple_lane.toml --record --out $(SIGNOFF_OUT)/ple_lane)
+	@$(call signoff_step,signoff-ple_top,$(SIGNOFF) run signoff/ple_top.toml --record --out $(SIGNOFF_OUT)/ple_top)
 # Project scripts
 	@$(call signoff_step,gating_share-ple_lane,python3 scripts/gating_share $(LANE_DIR)/1_synth.v)
 	@$(call signoff_step,gating_share-ple_top,python3 scripts/gating_share $(TOP_DIR)/1_synth.v)
