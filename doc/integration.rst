@@ -1,12 +1,12 @@
 Erigeron-PLE integration notes
 ==============================
 
-``ple_top`` is one hard macro of 823.824 x 199.800 um in ASAP7. It takes
-host sectors and descriptors on ``clk_core`` at its north edge, lays them out
-in eight copies of the hardened lane ``ple_lane`` along its south edge, and
-drives eight flash channels, each on its own ``ch_clk[i]``, from pins below
-its lane. The register port on ``cfg_clk`` enters at the west edge. What the
-ports and registers do is given in the *Erigeron-PLE interface*.
+``ple_top`` is one hard macro of 823.824 x 199.800 um in ASAP7. It takes host
+sectors and descriptors on ``clk_core`` at its north edge, lays them out in
+eight copies of the hardened lane ``ple_lane`` along its south edge, and drives
+eight flash channels, each on a separate ``ch_clk[i]``, from pins below its
+lane. The register port on ``cfg_clk`` enters at the west edge. What the ports
+and registers do is given in the *Erigeron-PLE interface*.
 
 The floorplan, grid, pin and clock figures in the sections below are from
 the final database of run T4 (the top on the final views of lane run R5)
@@ -17,7 +17,7 @@ R6. The lane is signed off (R6), the top is not (see "Open misses").
 Outline and floorplan
 ---------------------
 
-The die is 823.824 x 199.800 um with a 1.08 um core margin on every side.
+The die is 823.824 x 199.800 um with a 1.08 um core margin on each side.
 The width follows from the lane row and the height from 52% utilization,
 as the *Erigeron-PLE specification* derives in its section "Floorplan".
 From south to north the macro holds four bands.
@@ -172,13 +172,13 @@ to these straps.
      - 1.6 um, pitch 21.6 um, the supply pins
      - everywhere
 
-The static drop limit of 3% is shared between the levels, 1% in the lane and
-2% at the top. The drop on record is 0.22% in the lane (R5) and 1.87% at the
-top (T2), both estimates because they rest on the SRAM's typical-only model.
-The top's figure feeds each net along the whole length of its M9 straps, so
-the chip's own drop up to the straps comes on top of it. The specification
-plans one bump pair for each lane column in each of two rows. That spread has
-not been analysed.
+The static drop limit of 3% is shared between the levels, 1% in the lane and 2%
+at the top. The drop on record is 0.22% in the lane (R5) and 1.87% at the top
+(T2), both estimates because they rest on the SRAM's typical-only model. The
+top's figure feeds each net along the whole length of its M9 straps, and the
+drop of the chip up to the straps therefore comes on top of it. The
+specification plans one bump pair for each lane column in each of two rows. That
+spread has not been analysed.
 
 Routing layers
 --------------
@@ -198,12 +198,31 @@ Routing layers
      - nothing
    * - M8, M9
      - the grid only
-     - the space between the straps (16.8 um of every 21.6 um)
+     - the space between the straps (16.8 um of each 21.6 um)
 
-Signal wire in T4: 133,262 um on M2, 185,023 on M3, 126,618 on M4, 77,076 on
-M5, 121,044 on M6 and 13,435 on M7, none on M8 or M9. The lane (R5) routes
-on M2 to M6. Over-the-macro routing on M8 and M9 has not been checked
-against the macro's grid by any run.
+The table below gives the signal wire of T4 by layer. None is on M8 or M9,
+and the lane (R5) routes on M2 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Signal wire in T4 (um)
+   * - M2
+     - 133,262
+   * - M3
+     - 185,023
+   * - M4
+     - 126,618
+   * - M5
+     - 77,076
+   * - M6
+     - 121,044
+   * - M7
+     - 13,435
+
+Over-the-macro routing on M8 and M9 has not been checked against the macro's
+grid by any run.
 
 Clocks
 ------
@@ -229,12 +248,12 @@ Clocks
      - not specified
 
 The ``clk_core`` window is where the chip's write buffer and channel
-encoders are matched. The chip must balance its own ``clk_core`` sinks that
+encoders are matched. The chip must balance its ``clk_core`` sinks that
 exchange data with the macro to the pin arrival plus 480 to 595 ps at SS.
 The macro's trunk reaches the regional gate above each lane at 177 to 192 ps
-at SS (T4, T6) and pads the rest so that every register lands in the window. In scan
-shift every clock runs at 100 MHz, and ``scan_en`` opens every regional
-gate.
+at SS (T4, T6) and pads the rest so that each register lands in the window.
+In scan shift all clocks run at 100 MHz, and ``scan_en`` opens all regional
+gates.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +348,10 @@ including setup. Minimum delays are 0 ps. Inputs are driven by a
      - none at the pin (inside, at most 10 ns to the synchronizer and no hold
        check)
 
-``scan_en`` is a constant in each mode (0 in function, 1 in shift), so the
-macro does not time its transitions. Every port budget is met at SS and FF in
-T4 except the hold of three ``scan_in`` ports into the lanes' ``ch_clk``
-chains at FF (see "Open misses").
+``scan_en`` is a constant in each mode (0 in function, 1 in shift), and the
+macro therefore does not time its transitions. All port budgets are met at SS
+and FF in T4 except the hold of three ``scan_in`` ports into the lanes'
+``ch_clk`` chains at FF (see "Open misses").
 
 Resets
 ------
@@ -340,7 +359,7 @@ Resets
 Each reset is active low, asserted asynchronously and released through a
 synchronizer in every domain that it resets. It must be held low for at
 least 8 cycles of the slowest clock that it resets, with those clocks
-running: 17.8 ns (8 ``ch_clk`` cycles) for ``rst_core_n`` and
+running. That is 17.8 ns (8 ``ch_clk`` cycles) for ``rst_core_n`` and
 ``rst_ch_n[i]``, and 80 ns for ``rst_cfg_n``. A gated lane gets its clock
 back by itself at the start of either reset.
 
@@ -351,10 +370,10 @@ back by itself at the start of either reset.
      - Resets
      - Afterwards
    * - ``rst_core_n``
-     - the top's ``clk_core`` domain and every lane on both clocks, with the
+     - the top's ``clk_core`` domain and all lanes on both clocks, with the
        rate table back at 0xE4, ``GATE_CTRL`` at 1, ``FLUSH`` and the counters
        at 0
-     - Every lane is in service. A register access in progress completes.
+     - All lanes are in service. A register access in progress completes.
    * - ``rst_ch_n[i]``
      - lane i on both clocks and what the top holds for lane i
      - Lane i is out of service until firmware writes 1 to bit i of
@@ -365,12 +384,12 @@ back by itself at the start of either reset.
 
 At power-up the clocks run, all resets are asserted together and released in
 any order. A channel reset that is still asserted when the core reset ends
-leaves its lane in service, so no ``FLUSH`` write is needed after power-up.
+leaves its lane in service, and no ``FLUSH`` write is needed after power-up.
 A channel reset asserted later takes its lane out of service. Firmware then
 holds lane i's traffic, writes 1 to bit i of ``FLUSH`` and resumes after
 ``reg_ack``, which gives a restart at a descriptor and sector boundary. The
 *Erigeron-PLE interface*, section "Clocks and resets", gives the outcome at
-every port.
+each port.
 
 Register port
 -------------
@@ -390,8 +409,8 @@ Scan
 
 The macro has 81 chains behind ``scan_in[80:0]`` and ``scan_out[80:0]``,
 stitched by clock domain, and ``scan_en`` for all of them. Lane i's nine
-chains pass straight through ports 9i to 9i+8. Every scan flop is an
-``SDFHx1``, which has only an inverted output, so a chain of odd length
+chains pass straight through ports 9i to 9i+8. All scan flops are
+``SDFHx1``, which has only an inverted output. A chain of odd length therefore
 shifts out the inverse of what went in. The reset synchronizers are not scan
 flops. The shift simulation on the final netlists passed for all 81 chains
 (T4) and for the lane's 9 (R5).
@@ -442,8 +461,8 @@ SRAM model
 
 The 32 ring SRAMs are ``fakeregfile_128x64`` from the kit, which has a
 typical Liberty view only. The macro's timing therefore derates the SRAM by
-10% early and late instead of 5%, and every figure that rests on the SRAM is
-an estimate.
+10% early and late instead of 5%, and all figures that rest on the SRAM are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -508,12 +527,12 @@ hierarchy from flat timing of T5 with R6's netlist and parasitics (T5+R6).
      - synthesis, unchanged since T4 and R5
    * - Routing
      - clean
-     - 0 violations from the router at both levels; the lane passes
-       sign-off drc and lvs, the top drc and lvs
+     - 0 violations from the router at both levels. The lane passes
+       sign-off drc and lvs, and so does the top.
      - T5, R6
    * - Sign-off
      - SIGNOFF PASS at every level
-     - lane SIGNOFF PASS (27 checks); the top has no whole run on T5
+     - lane SIGNOFF PASS (27 checks), and the top has no whole run on T5
        (T2's gave SIGNOFF FAIL)
      - R6, T2
 
@@ -530,11 +549,11 @@ Open misses
    * - Lane clock pins' spread
      - 288.7 to 317.1 ps at SS, 28.4 ps apart against 20 ps
      - T5+R6
-     - Inside the macro. Lane 2's flops run up to 28 ps earlier than the
-       others'.
+     - Inside the macro. The flops of lane 2 run up to 28 ps earlier than
+       those of the other lanes.
    * - ``clk_core`` insertion floor and skew
-     - top registers from 469.8 ps against 480 ps; skew 111.5 ps against
-       100 ps
+     - top registers from 469.8 ps against 480 ps, and skew 111.5 ps
+       against 100 ps
      - T5+R6
      - The chip sees the macro's early edge 10.2 ps sooner than the window
        allows.
@@ -548,7 +567,7 @@ Open misses
      - T5
      - Inside the macro.
    * - Sign-off of the top
-     - No whole ``signoff run`` on T5; the ``--only`` checks that finished
+     - No whole ``signoff run`` on T5. The ``--only`` checks that finished
        (lock, size, structure, equiv, crossings, placement, lvs, drc) pass.
      - T5, T2
      - The macro is delivered from its best routed database, not signed
@@ -558,20 +577,24 @@ Hand-off
 --------
 
 ``make handoff`` collects, for each level, the GDS, the final netlist, the
-extracted SPEF (one set of extraction rules serves SS and FF, so it is
-copied once for each), the SDC of both modes (``func`` and ``shift``), and
-the level's LEF abstract and Liberty models at SS, FF and TT, each model
-written in a session with one corner loaded, from the functional SDC
-without driving cells. The top's GDS holds the lanes' layout. The kit's
-``fakeregfile_128x64`` has no layout, so the 32 SRAMs are empty cells in
-it, and the chip supplies their layout. The top's netlist instantiates
-``ple_lane``, whose netlist comes with the lane's hand-off.
+extracted SPEF (one set of extraction rules serves SS and FF, and the file is
+copied once for each), the SDC of both modes (``func`` and ``shift``), and the
+level's LEF abstract and Liberty models at SS, FF and TT, each model written in
+a session with one corner loaded, from the functional SDC without driving cells.
+The top's GDS holds the layout of the lanes. The ``fakeregfile_128x64`` of the
+kit has no layout. The 32 SRAMs are therefore empty cells in the GDS, and the
+chip supplies their layout. The top's netlist instantiates ``ple_lane``, whose
+netlist comes with the lane's hand-off.
 
-The lane's models are tabled over data and clock slew with the derates in
-their checks (run V1: within 5 ps of flat timing). The top's models come
-from ``write_timing_model``: against flat timing of T4 they read setup
-within about 50 ps, optimistic on inputs, and hold on the channel outputs
-up to 260 ps optimistic (``runs/handoff_views_t4.rst``). The chip should
-time hold across the macro's boundary from the netlists and SPEFs, as
-``scripts/flat_timing`` does, and not from the top's Liberty models. The
-comparison has not been repeated on T6.
+The lane's models are tabled over data and clock slew with the derates in their
+checks (within 5 ps of flat timing in run V1). The top's models come from
+``write_timing_model`` and take the channel outputs' arcs from the lane's
+views. Against flat timing of T6 they read setup at SS within 41 ps
+(optimistic on the ingress and descriptor inputs, pessimistic by up to 21 ps
+on the channel outputs) and hold at FF within 28 ps, as the run record
+*Hand-off views of the top against flat timing (T6)* shows. The other two
+checks read the wrong end of the channel outputs' paths: hold at SS is up to
+241 ps optimistic there and setup at FF up to 141 ps. The chip can time the
+macro from its models at SS for setup and at FF for hold with those margins,
+and should take hold at SS and setup at FF across the boundary from the
+netlists and SPEFs, as ``scripts/flat_timing`` does.

@@ -4,9 +4,9 @@ Erigeron-PLE interface
 Erigeron-PLE takes host sectors and their descriptors on one core clock,
 lays every sector out into the codeword payloads of a four-plane flash stripe
 at the code rate of its die's wear class, and hands the laid-out words to eight
-flash channels, each on its own clock. The ports below are those of the top
-level ``ple_top``. The hardened lane ``ple_lane`` has its own, listed at the
-end.
+flash channels, each on a separate clock. The table lists the ports of the top
+level ``ple_top``. The ports of the hardened lane ``ple_lane`` are given in
+"Lane ports".
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ Clocks and resets
    * - ``clk_core``
      - Core clock, 1.125 GHz (0.888 ns).
    * - ``ch_clk[7:0]``
-     - Channel clock of lane i, 450 MHz (2.222 ns), asynchronous to every other clock.
+     - Channel clock of lane i, 450 MHz (2.222 ns), asynchronous to all other clocks.
    * - ``cfg_clk``
      - Register port clock, 100 MHz (10 ns), asynchronous.
    * - ``rst_core_n``
@@ -112,27 +112,28 @@ Clocks and resets
    * - ``rst_cfg_n``
      - Register port reset, active low, asynchronous assertion.
 
-Each reset is synchronized into every domain that it resets. Assertion and
+Each reset is synchronized into each domain that it resets. Assertion and
 release both take effect on clock edges of that domain, two to four cycles after
-the port changes, so every domain needs a running clock while its reset is
+the port changes. A domain therefore needs a running clock while its reset is
 asserted. A reset must be held low for at least 8 cycles of the slowest clock
 that it resets.
 
 What each reset does alone:
 
-* ``rst_core_n`` resets the whole core domain: ingress, router, gearboxes, rate
-  table (back to class c at rate c), rate-change controller, status, counters,
-  ``FLUSH`` (to 0) and ``GATE_CTRL`` (to 1), and every lane, including each
-  lane's drain on ``ch_clk``. Every lane comes back in service. The core side
-  of the register port keeps an acknowledge and read data that it has already
-  given, so a register access that is in progress completes. An access that
+* ``rst_core_n`` resets the whole core domain and all lanes, including the
+  drain of each lane on ``ch_clk``. In the core domain it resets the ingress,
+  the router, the gearboxes, the rate table (back to class c at rate c), the
+  rate-change controller, the status, the counters, ``FLUSH`` (to 0) and
+  ``GATE_CTRL`` (to 1). All lanes come back in service. The core side of the
+  register port keeps an acknowledge and read data that it has already given,
+  and a register access that is in progress therefore completes. An access that
   reaches the core during the reset is made once the reset has ended.
 * ``rst_ch_n[i]`` resets lane i on both of its clocks and empties what the top
   holds for lane i beyond its ingress stage. ``FLUSH`` bit i is set from the
-  start of the reset. After the release lane i is out of service: the top
-  accepts and discards every descriptor and sector beat addressed to it, and
-  counts them, until firmware writes 1 to bit i of ``FLUSH``. The other lanes
-  and the top keep running, and the counters keep their values.
+  start of the reset. After the release lane i is out of service. The top then
+  accepts, discards and counts each descriptor and sector beat addressed to
+  lane i until firmware writes 1 to bit i of ``FLUSH``. The other lanes and the
+  top keep running, and the counters keep their values.
 * ``rst_cfg_n`` resets the cfg side of the register port only. ``reg_ack`` and
   ``reg_rdata`` are 0 during the reset. An access in progress takes effect in
   the core once or not at all, and the order is free.
@@ -140,21 +141,23 @@ What each reset does alone:
 No port accepts a transfer while the logic behind it is in reset. While lane i is
 in reset, ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low.
 ``s_axis_tready`` and ``desc_ready`` are low while the core domain is in
-reset. Their ready outputs are registered and can't depend on the address of
-the next transfer, so each stream's two-entry ingress stage can still take a
-transfer for lane i, and one more behind it, during lane i's reset. The
-transfer for lane i waits at the head of the ingress stage and holds the
-shared stream until the reset ends. It is then discarded and counted, because
-the lane is out of service.
+reset. Because these ready outputs are registered and can't depend on the
+address of the next transfer, the two-entry ingress stage of each stream can
+still take a transfer for lane i, and one more behind it, during the reset of
+lane i. The transfer for lane i waits at the head of the ingress stage and holds
+the shared stream until the reset ends. It is then discarded and counted,
+because the lane is out of service.
 
 A channel reset that is still asserted when the core reset ends is taken as
 part of the core reset. ``FLUSH`` bit i stays 0 and lane i is in service
-after the release, so the resets may be released in any order at power-up.
+after the release. The resets can therefore be released in any order at
+power-up.
 
 Data format
 -----------
 
-Sizes are in bytes unless stated. A 4-byte unit is the step of every offset.
+Sizes are in bytes unless stated otherwise. All offsets are counted in 4-byte
+units.
 
 .. list-table::
    :header-rows: 1
@@ -192,24 +195,27 @@ bytes (133 units), a 4 KiB one 4,116 bytes (1,029 units).
 
 Each die has one open stripe at a time. Footprints of a die pack with no
 padding, in descriptor order, across codeword boundaries and page seams, and
-continue from the end of one stripe into the next. A stripe's rate is fixed when
-the first footprint that reaches into it is taken by the aligner, from the rate
-table entry of the class that opens the stripe:
+continue from the end of one stripe into the next. The rate of a stripe is fixed
+when the aligner takes the first footprint that reaches into it, from the rate
+table entry of the class that opens the stripe. The class is checked and set as
+follows:
 
 * A descriptor that starts inside an open stripe is checked against that
   stripe's class. If it differs, the descriptor is laid out at the stripe's rate
   all the same and flagged as a descriptor error.
-* A descriptor that starts at offset 0 of a new stripe (the die's first, or one
-  following a footprint that ended exactly at the stripe end) opens that stripe
-  with its own class, without an error.
+* A descriptor that starts at offset 0 of a new stripe (the first of the die,
+  or one following a footprint that ended at the stripe end) opens that stripe
+  with its class, without an error.
 * A descriptor whose footprint straddles a stripe end is laid out as two
-  segments. The first is checked against the open stripe's class as above. The
-  second opens the next stripe with the descriptor's own class, without an error.
+  segments. The first is checked against the class of the open stripe as above.
+  The second opens the next stripe with the class of the descriptor, without an
+  error.
 
-After ``rst_core_n`` or ``rst_ch_n[i]`` every die of the lane has no open stripe,
-and its stripe sequence number restarts at 0 for the first stripe opened.
+After ``rst_core_n`` or ``rst_ch_n[i]`` no die of the lane has an open stripe,
+and the stripe sequence number of each die restarts at 0 for the first stripe
+opened.
 
-Metadata record, two 64-bit words, little-endian:
+The metadata record consists of two little-endian 64-bit words.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +254,7 @@ Metadata record, two 64-bit words, little-endian:
      - 63:39
      - 0.
 
-Descriptor, 64 bits:
+The descriptor has 64 bits.
 
 .. list-table::
    :header-rows: 1
@@ -271,14 +277,14 @@ Descriptor, 64 bits:
 Sector ingress (``s_axis_``)
 ----------------------------
 
-AXI4-Stream, 256 bits, on ``clk_core``. Byte k of the stream is
-``tdata[8k+7:8k]``. ``tdest`` names the lane. A sector is 16 beats (512 bytes)
-or 128 beats (4 KiB), with ``tlast`` on its last beat. Beats of sectors for
-different lanes may interleave beat by beat, and the beats for one lane form
-its sectors one after the other. The n-th sector sent to lane i belongs to the
-n-th descriptor accepted for lane i. The two streams are independent, so a
-sector may arrive before its descriptor or after it, and both may be accepted
-at the same edge.
+The sector stream is a 256-bit AXI4-Stream on ``clk_core``. Byte k of the
+stream is ``tdata[8k+7:8k]``, and ``tdest`` names the lane. A sector is 16 beats
+(512 bytes) or 128 beats (4 KiB), with ``tlast`` on its last beat. Beats of
+sectors for different lanes may interleave beat by beat, and the beats for one
+lane form its sectors one after the other. The n-th sector sent to lane i
+belongs to the n-th descriptor accepted for lane i. Because the two streams are
+independent, a sector may arrive before its descriptor or after it, and both may
+be accepted at the same edge.
 
 ``s_axis_tready`` is registered. It is low during core reset, and when both
 entries of the ingress stage are full. That happens only while the beat at the
@@ -299,12 +305,13 @@ lane's framing error counter counts one.
 Descriptors (``desc_``)
 -----------------------
 
-64-bit valid/ready on ``clk_core``, with ``desc_ready`` registered. Each
-lane's queue holds 32 descriptors. ``stat_desc_ready[i]`` is high while the
-top can take at least four more descriptors for lane i, and while lane i is out
-of service. A host that presents a descriptor for lane i only at clock edges
-where it samples ``stat_desc_ready[i]`` high never sees ``desc_ready`` low,
-except during a core reset or a channel reset.
+Descriptors arrive on a 64-bit valid/ready interface on ``clk_core``, and
+``desc_ready`` is registered. The queue of each lane holds 32 descriptors.
+``stat_desc_ready[i]`` is high while the top can take at least four more
+descriptors for lane i, and while lane i is out of service. A host that presents
+a descriptor for lane i only at clock edges where it samples
+``stat_desc_ready[i]`` high never sees ``desc_ready`` low, except during a core
+reset or a channel reset.
 
 Status (``stat_``)
 ------------------
@@ -321,7 +328,7 @@ All status outputs are registered on ``clk_core``.
    * - ``stat_desc_ready[7:0]``
      - Lane i can take four more descriptors.
    * - ``stat_lane_active[7:0]``
-     - Lane i's regional clock gate passes the edge that ends this cycle.
+     - The regional clock gate of lane i passes the edge that ends this cycle.
        High during core reset.
    * - ``stat_rate_pending``
      - A rate change is pending.
@@ -340,14 +347,14 @@ release, while a rate change is pending, and while ``GATE_CTRL`` bit 0 is 0.
 Channel outputs (``chan_``)
 ---------------------------
 
-Eight 64-bit valid/ready channels. Channel i is on ``ch_clk[i]`` and uses bits
-``[i*W +: W]`` of each vector of width 8W. A beat transfers when
-``chan_valid[i]`` and ``chan_ready[i]`` are both high at a rising edge of
-``ch_clk[i]``. ``chan_valid`` stays high, with every field unchanged, until the
+The engine drives eight 64-bit valid/ready channels. Channel i is on
+``ch_clk[i]`` and uses bits ``[i*W +: W]`` of each vector of width 8W. A beat
+transfers when ``chan_valid[i]`` and ``chan_ready[i]`` are both high at a rising
+edge of ``ch_clk[i]``. ``chan_valid`` stays high, with all fields unchanged, until the
 beat transfers or a reset of the lane begins. A reset withdraws the beat and
 cuts the sector short.
 
-Every sector leaves its lane as one burst of ring words, 67 for 512 bytes and
+Each sector leaves its lane as one burst of ring words, 67 for 512 bytes and
 515 for 4 KiB, in descriptor order. Word k of the burst carries bytes
 ``8k - rot`` to ``8k - rot + 7`` of the footprint, where ``rot`` is 4 when the
 footprint starts at an odd 4-byte unit and 0 otherwise.
@@ -363,8 +370,8 @@ footprint starts at an odd 4-byte unit and 0 otherwise.
      - Footprint bytes, byte j in bits ``[8j+7:8j]``.
    * - ``chan_keep``
      - 8
-     - Valid bytes: 0xF0 on a first word with ``rot`` of 4, 0x0F on the last
-       word of a footprint with ``rot`` of 0, else 0xFF.
+     - Valid bytes, 0xF0 on a first word with ``rot`` of 4, 0x0F on the last
+       word of a footprint with ``rot`` of 0, and 0xFF otherwise.
    * - ``chan_die``
      - 2
      - Die of the sector.
@@ -392,10 +399,10 @@ codeword 15 comes codeword 0 of the die's next stripe, at that stripe's rate.
 Register port (``reg_``)
 ------------------------
 
-A four-phase request and acknowledge on ``cfg_clk``. The host drives
-``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises ``reg_req`` and
-holds all four until it sees ``reg_ack`` high. The host then lowers
-``reg_req``, and ``reg_ack`` falls two ``cfg_clk`` edges after the edge that
+The register port is a four-phase request and acknowledge on ``cfg_clk``.
+The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises
+``reg_req`` and holds all four until it sees ``reg_ack`` high. The host then
+lowers ``reg_req``, and ``reg_ack`` falls two ``cfg_clk`` edges after the edge that
 samples ``reg_req`` low. A new request may start once ``reg_ack`` is low.
 ``reg_rdata`` is valid while ``reg_ack`` is high and keeps its value until
 the next access or ``rst_cfg_n``.
@@ -471,22 +478,22 @@ Rate change
 -----------
 
 A write to ``RATE_REQ`` while no change is pending accepts the request, and
-``stat_rate_pending`` rises. Every lane then notes which of its dies have an
+``stat_rate_pending`` rises. Each lane then notes which of its dies have an
 open stripe of that class whose rate is fixed. A lane counts a noted stripe
 complete once its aligner has taken the descriptor that fills the stripe or
-straddles out of it. It reports done once every word of the sectors taken by
-then has been read from the ring. The request commits once every lane has
+straddles out of it. It reports done once all words of the sectors taken by
+then have been read from the ring. The request commits once all lanes have
 reported done, and at that edge ``RATE_TABLE`` changes and
 ``stat_rate_pending`` falls. Up to four words already read from the ring
 can still wait at ``chan_``, because the commit does not wait for the channel.
 
 A lane that is in reset or out of service counts as done and drops its notes,
 and a lane returned to service during a change has no notes. A noted stripe is
-completed only by traffic for its die, so a die that gets no more
-descriptors keeps the change pending until the host completes the stripe.
+completed only by traffic for its die. A die that gets no more descriptors
+therefore keeps the change pending until the host completes the stripe.
 
 Until the commit, new stripes of that class still open at the old rate. At the
-commit every lane lays out again, at the new rate, the queued descriptors that
+commit each lane lays out again, at the new rate, the queued descriptors that
 its aligner has not yet taken, and a stripe whose rate was fixed before the
 commit keeps it. Whether a descriptor that is queued in a lane at the commit is
 taken before the commit or after it is not visible at the ports, and the order
@@ -498,8 +505,8 @@ A write to ``RATE_REQ`` while a change is pending is refused. It changes
 nothing and sets ``STATUS`` bit 0. A write of a class's current rate is handled
 like any other request.
 
-Events that meet
-----------------
+Concurrent events
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +528,7 @@ Events that meet
    * - A lane is returned to service while a change is pending.
      - It has no notes and counts as done.
    * - A descriptor and a sector beat for one lane arrive at the same edge.
-     - Each is accepted as its own ready output says. Their paths are
+     - Each is accepted as its ready output says. Their paths are
        independent.
    * - A descriptor for lane i is accepted in the cycle its gate closes.
      - The gate opens again, and the wake rule holds from that cycle.
@@ -554,25 +561,26 @@ Events that meet
    * - A register is read in the cycle it changes.
      - The read returns the value from before the change.
    * - A ring word is written and read at once.
-     - Never happens. The drain reads a word only after the write pointer that
+     - Cannot happen. The drain reads a word only after the write pointer that
        covers it has crossed, and the write side writes a word again only after
        the read pointer has crossed back.
 
 Scan
 ----
 
-``scan_en`` is 0 in function mode. With ``scan_en`` at 1 every regional gate is
-open and every scan flop shifts from ``scan_in[c]`` toward ``scan_out[c]`` at
-100 MHz. Lane i's chains are 9i to 9i+7 on ``clk_core`` and 9i+8 on
-``ch_clk[i]``, the top's own are 72 to 79 on ``clk_core`` and 80 on
-``cfg_clk``. The flops have only an inverted output, so a chain of odd length
-shifts out the inverse of what went in. Chain lengths are in the
+``scan_en`` is 0 in function mode. With ``scan_en`` at 1 all regional gates
+are open, and each scan flop shifts from ``scan_in[c]`` toward ``scan_out[c]``
+at 100 MHz. The chains of lane i are 9i to 9i+7 on ``clk_core`` and 9i+8 on
+``ch_clk[i]``. The chains of the top are 72 to 79 on ``clk_core`` and 80 on
+``cfg_clk``. Because the flops have only an inverted output, a chain of odd
+length shifts out the inverse of what went in. Chain lengths are in the
 *Erigeron-PLE integration notes*, section "Scan".
 
 Lane ports
 ----------
 
-``ple_lane`` sits below the top eight times. Its ports carry the same formats.
+``ple_lane`` is instantiated eight times in the top, and its ports carry the
+same formats.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +614,7 @@ Lane ports
    * - Ring write
      - ``sram_wdata[63:0]``, ``sram_wen[3:0]``, ``sram_waddr[27:0]``,
        ``sram_wmask[31:0]``
-     - One rotated data word shared by the banks. Bank b has its own enable,
+     - One rotated data word shared by the banks. Bank b has a separate enable,
        7-bit row address ``[7b +: 7]`` and byte mask ``[8b +: 8]``.
    * - Ring read
      - ``sram_ren[3:0]``, ``sram_raddr[27:0]``, ``sram_rdata[255:0]``

@@ -8,10 +8,10 @@ code rate of its die's wear class, and hands the laid-out words to eight flash
 channels. It is built in ASAP7 for a 1.125 GHz core clock as eight copies of one
 hardened lane (``ple_lane``, instances ``u_lane0`` to ``u_lane7``) under a top
 level (``ple_top``). Once routed it has 258,561 cells and 32 SRAMs in all
-(runs R6 and T6: 26,909 in each lane and 43,289 at the top), against about
-207,000 cells planned. What is seen at the
-ports and registers is given in the *Erigeron-PLE interface*, and what the chip
-needs to place and connect it in the *Erigeron-PLE integration notes*.
+(runs R6 and T6, with 26,909 cells in each lane and 43,289 at the top), against
+about 207,000 cells planned. What is seen at the ports and registers is given in
+the *Erigeron-PLE interface*, and what the chip needs to place and connect it in
+the *Erigeron-PLE integration notes*.
 
 Design and data flow
 --------------------
@@ -76,9 +76,9 @@ SDC clock                          Level         Period    Uncertainty      Shif
 
 The three clocks are asynchronous to each other. Setup is signed off at SS
 (0.63 V, 100 C) and hold at SS and FF, with 5% OCV early and late. The SRAM
-(``fakeregfile_128x64``, two clocks, bit write mask) has a typical view only, so
-it carries a 10% derate, and figures that rest on it are estimates. The function
-mode (``func``) runs the clocks above. The shift mode (``shift``) holds
+(``fakeregfile_128x64``, two clocks, bit write mask) has a typical view only. It
+therefore carries a 10% derate, and figures that rest on it are estimates. The
+function mode (``func``) runs the clocks above. The shift mode (``shift``) holds
 ``scan_en`` at 1 and runs all clocks at 100 MHz.
 
 Data format
@@ -171,7 +171,7 @@ error.
 Lane
 ----
 
-A lane has four units on ``clk_core`` and a drain on ``ch_clk``. The plan's
+A lane has four units on ``clk_core`` and a drain on ``ch_clk``. The planned
 floorplan was derived from the cell estimate below. The synthesis of run R5
 counts the units by module before the netlist is flattened, and the flattened
 lane has 24,720 cells. The queue came out larger than planned and the aligner
@@ -241,21 +241,21 @@ L5     Record written into the entry and its laid bit set.
 =====  =========================================================================
 
 The loop keeps, for each die, the room left in its open stripe (the running
-offset, counted down from the stripe end) with the stripe's rate and class.
-The die crosses into its next stripe when its share is larger than its room. The first descriptor j of the die that reaches past the
-end (``e_j`` larger than the room, with the units before it not larger) names
-the class and rate of the next stripe, and this includes a descriptor that
-starts exactly at the end. The new room is then ``room - share + S``, with S the
-length of the next stripe, and otherwise ``room - share``. A room of 0 after the
-step means the stripe is full, and the next descriptor opens a new stripe at
-offset 0.
+offset, counted down from the stripe end) with the stripe's rate and class. The
+die crosses into its next stripe when its share is larger than its room. The
+first descriptor j of the die that reaches past the end (``e_j`` larger than the
+room, with the units before it not larger) names the class and rate of the next
+stripe. This includes a descriptor that starts right at the end. The new room is
+then ``room - share + S``, with S the length of the next stripe, and otherwise
+``room - share``. A room of 0 after the step means the stripe is full, and the
+next descriptor opens a new stripe at offset 0.
 
 The loop is a 15-bit subtract, W compares of ``e_i`` against the room that run
 beside it, a priority select of the first crossing descriptor's rate and class,
 and a multiplexer. Because stripe lengths are multiples of 256 units, the four
 possible new rooms differ only in bits 14 to 8 and are formed while the rate is
 still being selected. The loop is estimated at about 490 ps at SS against the
-889 ps period. A stripe holds at least 15,872 units and a window at most
+888 ps period. A stripe holds at least 15,872 units and a window at most
 12 x 1,029 = 12,348, so a die crosses at most one stripe end per window.
 
 This is the only loop of the layout datapath. Everything a descriptor needs
@@ -317,8 +317,8 @@ cycle.
 For a footprint that starts on an odd unit (``start_units[0]`` = 1) the data
 word is rotated to ``{in[31:0], in[63:32]}``. The beat then writes bytes 4 to 7
 of ring word j and bytes 0 to 3 of ring word j+1, which lie in banks j mod 4 and
-(j+1) mod 4. Both banks get the one shared data word, each with its own enable,
-7-bit row and byte mask. Ring word w lies in bank w mod 4 at row w / 4.
+(j+1) mod 4. Both banks get the one shared data word, each with a separate
+enable, 7-bit row and byte mask. Ring word w lies in bank w mod 4 at row w / 4.
 
 Ring write side
 ~~~~~~~~~~~~~~~
@@ -370,7 +370,7 @@ After a ``rate_req`` the queue notes the dies whose committed context has an
 open stripe (opened and not full) of the requested class. The lane drops
 ``lane_rate_done`` if it noted any. Once a descriptor that reaches the end of
 each noted stripe has been taken, the lane latches the ring position just past
-the last word of every sector taken so far. ``lane_rate_done`` rises when the
+the last word of all sectors taken so far. ``lane_rate_done`` rises when the
 synchronized read pointer reaches the latched position. It reflects the
 request from the third edge after ``rate_req`` is sampled at the lane port, and
 ``rate_commit`` returns it to the idle state, which is high.
@@ -392,9 +392,9 @@ Top level
 Ingress and descriptor router
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each stream enters a two-entry registered skid at the north centre, so
-``s_axis_tready`` and ``desc_ready`` are registered. A beat or descriptor leaves
-its skid only with a credit for its lane, which it takes with it into the
+Each stream enters a two-entry registered skid at the north centre, which makes
+``s_axis_tready`` and ``desc_ready`` registered outputs. A beat or descriptor
+leaves its skid only with a credit for its lane, which it takes with it into the
 distribution pipeline. When the head of a skid has no credit the skid fills and
 its ready output falls, which holds the shared stream. A transfer for a lane
 that is out of service leaves the skid without a credit, is dropped and is
@@ -409,10 +409,11 @@ Credit-based distribution and gearboxes
 
 The pipeline carries one beat and one descriptor a cycle, each with its lane
 number, from the ingress skid through one register stage (one for the west
-half, one for the east) into each gearbox whatever its distance, so
-all lanes see the same latency. An entry in the pipeline already holds a credit,
-so the pipeline never stalls and no ready signal crosses the die. Credits return
-through a register at each gearbox into the credit counters at the ingress.
+half, one for the east) into each gearbox whatever its distance, and all
+lanes therefore see the same latency. Because an entry in the pipeline already
+holds a credit, the pipeline does not stall and no ready signal crosses the die.
+Credits return through a register at each gearbox into the credit counters at
+the ingress.
 
 Gearbox i unloads one 256-bit entry at a time as four 64-bit beats on the
 lane's ``sec_`` port, bytes 0 to 7 first, with ``sec_last`` on the fourth beat
@@ -437,9 +438,9 @@ are close to the plan's estimate of 15,000 cells for the whole top, and each
 gearbox also reads its 20 words through a 64-bit AND-OR multiplexer. The top
 therefore came out at 29,376 cells at synthesis (P1) against that estimate,
 within the limit of 30,000, and at 43,289 cells once routed with the clock
-trunk, its taps, the buffers of nets over 150 um and the hold buffers (T6;
-39,854 in T4). The parts below are counted by
-module in T4's synthesis, before flattening.
+trunk, its taps, the buffers of nets over 150 um and the hold buffers (T6,
+against 39,854 in T4). The parts below are counted by module in the synthesis
+of T4, before flattening.
 
 ================================================  ===========================
 Part                                              Cells (T4 synthesis)
@@ -505,9 +506,9 @@ A transfer accepted in the cycle that a gate closes opens it again.
 
 A gated lane's registered ready outputs are stale. The top therefore presents a
 transfer to lane i only in a cycle that began with an edge passed by the gate,
-and keeps the gate open while it holds the transfer, so the edge that ends the
-cycle is passed too. A wake-up runs as follows, where t is the edge at which the
-top's port accepts a transfer for lane i.
+and keeps the gate open while it holds the transfer, so that the edge that ends
+the cycle is passed too. A wake-up runs as follows, where t is the edge at which
+the top's port accepts a transfer for lane i.
 
 =====  =========================================================================
 Edge   Event
@@ -535,8 +536,8 @@ lowers ``reg_ack``. This is the four-phase handshake of the reference document
 *Multi-Clock Domains*, section "Handshaking Protocols", with both buses held.
 
 The core side's request synchronizer, acknowledge and read-data registers have
-no core reset. The acknowledge and read data are cleared by the synchronized
-request falling, so a core reset can't take them away in mid-handshake and an
+no core reset. The acknowledge and read data are cleared when the synchronized
+request falls. A core reset therefore can't clear them in mid-handshake, and an
 access in progress completes. A request that arrives during a core reset waits
 for the reset to end.
 
@@ -581,11 +582,11 @@ descriptors keeps the change pending, and the host must complete the stripe.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released
-through a synchronizer in its own domain. Because scan flops in ASAP7 have no
-asynchronous reset, all flops except the reset synchronizers (``ple_sync`` with
-``ASYNC_RESET``, built of ``DFFASRHQNx1``) use a synchronous reset or none.
-These rules hold throughout the design.
+Each domain has a separate active-low reset, which is asserted asynchronously
+and released through a synchronizer in that domain. Because scan flops in ASAP7
+have no asynchronous reset, all flops except the reset synchronizers
+(``ple_sync`` with ``ASYNC_RESET``, built of ``DFFASRHQNx1``) use a synchronous
+reset or none. These rules hold throughout the design.
 
 1. Two plain flops follow each asynchronous reset synchronizer, so reset
    assertion, too, reaches the synchronous-reset flops on a clock edge of their
@@ -611,23 +612,23 @@ at the ports is in the *Erigeron-PLE interface*, section "Clocks and resets".
 ``rst_core_n``
    Resets the top's core domain (skids, pipeline, gearboxes, rate table,
    rate-change controller, clock controller, status and counters) and all lanes
-   on both of their clocks. The clock controller's enable flops reset to on, so
-   the lanes are clocked throughout. ``FLUSH`` is cleared and the lanes come
-   back in service. The register port's core side completes an access in
-   progress as described above.
+   on both of their clocks. The enable flops of the clock controller reset to
+   on, which keeps the lanes clocked throughout. ``FLUSH`` is cleared and the
+   lanes come back in service. The register port's core side completes an
+   access in progress as described above.
 
 ``rst_ch_n[i]``
    Resets lane i on both clocks. The top drops what it holds for lane i in the
    pipeline, gearbox i and descriptor buffer i, sets lane i's credits back to
    the buffer depths (five beats and four descriptors) and ignores credits that
-   return during the reset. It keeps
-   ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` low, holds ``FLUSH`` bit i
-   set, and takes lane i as done for a pending rate change. After the release
-   lane i is out of service until firmware writes bit i of ``FLUSH``, which gives
-   the host a clean restart at a descriptor and sector boundary. The other lanes
-   and the top carry on, and the counters keep their values. A channel reset
-   that is still asserted when the core reset ends counts as part of it, and
-   leaves the lane in service.
+   return during the reset. It keeps ``stat_lane_ready[i]`` and
+   ``stat_desc_ready[i]`` low, holds ``FLUSH`` bit i set, and takes lane i as
+   done for a pending rate change. After the release lane i is out of service
+   until firmware writes bit i of ``FLUSH``, which gives the host a clean
+   restart at a descriptor and sector boundary. The other lanes and the top
+   carry on, and the counters keep their values. A channel reset that is still
+   asserted when the core reset ends counts as part of it, and leaves the lane
+   in service.
 
 ``rst_cfg_n``
    Resets the cfg side of the register port. The core side sees the request
@@ -670,10 +671,10 @@ The ``clk_core`` insertion delay must lie between 480 and 595 ps at all flops an
 macro pins, with 100 ps of skew, and the eight lane clock pins must match within
 20 ps. The window is met at SS, where the neighbouring blocks are matched, and is
 reported at FF too. ``clk_core`` enters at the north centre. A balanced trunk (an
-H-tree on M4 to M7 with double spacing) reaches eight taps, one above
-each lane column. At each tap sits the lane's regional gate. The gate output
-drives the lane's ``clk_core`` pin and, through a delay-matched branch, the write
-clocks of its four SRAMs. The top's own registers hang on ungated branches of
+H-tree on M4 to M7 with double spacing) reaches eight taps, one above each
+lane column. At each tap sits the lane's regional gate. The gate output drives
+the lane's ``clk_core`` pin and, through a delay-matched branch, the write
+clocks of its four SRAMs. The registers of the top hang on ungated branches of
 the same trunk. The tree is padded below the taps so that flops and macro pins
 land near 535 ps, the middle of the window, while the gates keep the early
 arrival of the taps.
@@ -691,22 +692,22 @@ SRAM write clocks                        padded to about 535 ps          504.5 t
 Top flops                                padded to about 535 ps          486.1 to 547.6 ps (T6+R6)
 =======================================  ==============================  ==============================
 
-The lane's own tree came out deeper than planned, so its pins sit earlier.
-T6+R6 is the flat timing of top run T6 with the netlist and parasitics of lane
-run R6 (``runs/clock_report_t6.txt``); the skew over every ``clk_core`` flop
-and macro pin is 97.2 ps.
+The tree inside the lane came out deeper than planned, and the lane pins
+therefore sit earlier. T6+R6 is the flat timing of top run T6 with the netlist
+and parasitics of lane run R6 (``runs/clock_report_t6.txt``). The skew over all
+``clk_core`` flops and macro pins is 97.2 ps.
 
 The gate enable is the tightest clock-to-clock path of the top. Its flop is
-clocked at about 535 ps and the gate at about 200 ps, so an enable launched at
-one edge must reach the gate before the gate's next edge, which comes one period
-less the 335 ps difference later, 889 - 335 = 554 ps. That budget covers the
-flop's clock-to-output, the short wire, the gate's setup, the uncertainty and
-the derates.
+clocked at about 535 ps and the gate at about 200 ps. An enable launched at one
+edge must therefore reach the gate before the next edge of the gate, which comes
+one period less the 335 ps difference later (888 - 335 = 553 ps). That budget
+covers the flop's clock-to-output, the short wire, the gate's setup, the
+uncertainty and the derates.
 
 =========================================================  ==========
 Gate enable at SS (hand estimate)                          ps
 =========================================================  ==========
-Period plus gate clock less flop clock (889 + 200 - 535)   554
+Period plus gate clock less flop clock (888 + 200 - 535)   553
 Setup uncertainty                                          -25
 5% OCV on the two clock paths (535 late, 200 early)        -37
 Flop clock-to-output, wire and gate setup                  -130
@@ -724,11 +725,11 @@ buffer per SRAM write input is expected, and the macro band leaves room for them
 Each ``ch_clk[i]`` enters at the south edge beside lane i. It feeds the lane's
 ``ch_clk`` pin and, up the channel west of the lane through three repeaters, the
 read clocks of the lane's four SRAMs, delay-matched to the lane's internal tree.
-A branch over the lane on M7 was planned first, but global routing took it round
-the lane on M2 and M3 (run T1). Its insertion delay is at most
-450 ps with 80 ps of skew. The channel outputs are the lane's own registers, so
-the top has no ``ch_clk`` flops. ``cfg_clk`` stays in a small region at the west
-end.
+A branch over the lane on M7 was planned first, but global routing took it
+round the lane on M2 and M3 (run T1). Its insertion delay is at most 450 ps with
+80 ps of skew. The channel outputs come from registers in the lane, and the top
+therefore has no ``ch_clk`` flops. ``cfg_clk`` stays in a small region at the
+west end.
 
 At each level at least 85% of the ``clk_core`` flops sit behind that level's
 ``ple_clock_gate`` instances, and the regional gates come on top of that. At the
@@ -762,7 +763,7 @@ are those of lane run R5 and top run T4.
 The lane has 24,720 cells and 6,402 scan flops, 4,217 um2 at the scan netlist
 (R5). We take that area 13% larger for repair, the clock tree and the hold
 buffers (the plan expected 8 to 24%) and size the core for 58% after routing,
-4,217 x 1.13 / 0.58 = 8,217 um2. The core keeps the plan's 84 to 76
+4,217 x 1.13 / 0.58 = 8,216 um2. The core keeps the plan's 84 to 76
 proportion, which gives 86.2 um of width. A 0.54 um margin and a snap to the
 0.432 um site and M5 track grid make the die 87.696 um wide, and the height
 that the area then needs, snapped to two rows, is 96.120 um. The routed lane
@@ -770,9 +771,12 @@ fills 57.2% of its core (R5).
 
 The lanes stand in a row with 10 um asked between them. Snapped to the 0.432 um
 grid, so that the lanes' pins meet the top's tracks, the pitch is 98.064 um and
-every channel is 10.368 um against the limit of 12 um (T4). The row is
-774.144 um wide, and a 25 um margin at each end for the edge channels and the
-register port, with the 1.08 um core margin, makes the die 823.824 um wide.
+every channel is 10.368 um against the limit of 12 um (T4). The die width is
+taken from the row with 10 um channels (771.568 um), a 25 um margin at each
+end for the edge channels and the register port, and the 1.08 um core margin,
+snapped up to the grid: 823.824 um. The snapped pitch makes the row 774.144 um
+wide, which leaves 23.976 um at the west end of the core and 23.544 um at the
+east end.
 The height comes from the 52% target. The 8 lanes (8 x 8,429 um2) and 32 SRAMs
 (32 x 281 um2) take 76,423 um2, and the top's cells take 7,044 um2 at the scan
 netlist (T4), counted 13% larger. The core then needs (76,423 + 7,960) / 0.52
@@ -797,8 +801,8 @@ Top logic         ingress and descriptor router at the centre, gearbox i    59.2
                   root, register port at the west end
 ================  ========================================================  ========  =================
 
-The bands are 2.16 um apart. The top-logic band is as tall as the utilization
-target asks, and never less than 30 um.
+The lane row, the macro band and the top logic are 2.16 um apart. The top-logic band is as tall as the utilization
+target asks, and at least 30 um.
 
 Data flows from north to south. Beats and descriptors leave each gearbox through
 the routing channel of the macro band, enter the lane's north edge, go out again
@@ -825,8 +829,8 @@ Power plan
 ----------
 
 The static drop limit of 3% of the supply is shared between the levels, because
-a lane cell sees the top's drop at the lane's pins plus the lane's own. The lane
-gets 1% and the top 2%, which is 7 mV and 14 mV at 0.7 V.
+a lane cell sees the drop of the top at the lane pins plus the drop inside the
+lane. The lane gets 1% and the top 2%, which is 7 mV and 14 mV at 0.7 V.
 
 The lane's grid has rails on M1 and M2 and straps on M5 and M6, and its supply
 pins are its M6 straps. The top's grid runs to M9. M7 straps over each lane land
@@ -845,18 +849,18 @@ it yet.
 Scan
 ----
 
-Chains are stitched by clock domain and never mix domains. A lane has eight
-``clk_core`` chains (chains 0 to 7, 732 or 733 flops each in run R5) and one
-``ch_clk`` chain (chain 8, 539 flops). The top has eight ``clk_core`` chains of
-its own (1,829 or 1,830 flops each in run T4) and one ``cfg_clk`` chain (58
-flops), and lane i's chains appear at the top as chains 9i to 9i+8, followed by
-the top's. The reset synchronizers are not scan flops and are on no chain.
-No chain ends on a synchronizer's first stage, because a scan output driven from
-that stage could carry a metastable value in function mode.
+Chains are stitched by clock domain, and no chain mixes domains. A lane has
+eight ``clk_core`` chains (chains 0 to 7, 732 or 733 flops each in run R5) and
+one ``ch_clk`` chain (chain 8, 539 flops). The top adds eight ``clk_core``
+chains (1,829 or 1,830 flops each in run T4) and one ``cfg_clk`` chain (58
+flops). At the top the chains of lane i are chains 9i to 9i+8, and the chains of
+the top follow them. The reset synchronizers are not scan flops and are on no
+chain. No chain ends on a synchronizer's first stage, because a scan output
+driven from that stage could carry a metastable value in function mode.
 
 Because the scan flop ``SDFHx1`` has only an inverted output, each flop inverts
-the chain. The shift simulation predicts each chain's output from the parity of its
-length.
+the chain. The shift simulation predicts the output of each chain from the
+parity of its length.
 
 Verification plan
 -----------------
@@ -924,8 +928,9 @@ RTL freeze
 ----------
 
 The RTL is frozen from the commit that carries this section. The first full
-pass of both levels (runs R2 and T2) asked for no RTL change: its misses are
-in the clock tree, the placement and the routing, and are closed in the flow.
+pass of both levels (runs R2 and T2) asked for no RTL change, because its
+misses are in the clock tree, the placement and the routing, and are closed in
+the flow.
 After the freeze an RTL change needs a reason from a report, a review finding or
 a failing test, and the commit that makes it names that reason. Coverage is part
 of continuous integration from the freeze on.

@@ -1,6 +1,4 @@
-# Flat timing of ple_top with its eight lanes in OpenSTA, one corner and mode
-# a session, started by scripts/flat_timing. Lines that start with FLAT are
-# read by that script; the report goes to FLAT_REPORT.
+# Flat timing of ple_top, one corner and mode
 interp alias {} set_thread_count {} sta::set_thread_count
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
@@ -9,6 +7,7 @@ set mode $::env(FLAT_MODE)
 set lanes {0 1 2 3 4 5 6 7}
 set report [open $::env(FLAT_REPORT) w]
 
+# FLAT lines are parsed by scripts/flat_timing
 proc record {args} {
   puts "FLAT [join $args]"
 }
@@ -28,7 +27,7 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
-# Libraries as read_timing_libs reads them, without the lane's view
+# Libraries, without the lane view
 suppress_msg 1212
 foreach vt {LVT SLVT} {
   foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib]] {
@@ -38,7 +37,7 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# Netlists and parasitics, the lane's SPEF once for each instance
+# Netlists and parasitics
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design ple_top
@@ -57,8 +56,7 @@ foreach name {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF TOP_SDC LANE_SDC} {
 }
 out
 
-# Linking: every leaf cell from Liberty, and each lane an instance of the
-# lane's netlist
+# Link check
 set leaf_count 0
 set unlinked {}
 foreach cell [get_cells -hierarchical *] {
@@ -83,8 +81,8 @@ foreach name [lrange $unlinked 0 19] {
 }
 out
 
-# Parasitics. A driver whose net has no load (an unused input port) is left
-# out of the count.
+# Parasitic annotation
+# Drivers without loads (unused input ports) are not counted as unannotated
 set annotation_file [file join $reports annotation.txt]
 report_parasitic_annotation -report_unannotated > $annotation_file
 set channel [open $annotation_file]
@@ -129,8 +127,7 @@ foreach name [concat [lrange $unannotated 0 9] [lrange $partial 0 9]] {
 }
 out
 
-# Buffers and inverters between a pin and the leaf inputs that it reaches,
-# each with the value that a constant on the pin gives it
+# Leaf inputs behind buffers, with their constant
 proc constant_loads {net value {scope *}} {
   set found {}
   foreach pin [sta::net_load_pins $net] {
@@ -154,9 +151,9 @@ proc is_gate_test_pin {pin} {
 }
 
 # OpenSTA passes no clock edge through an ICG whose test enable is held at
-# 1, which would leave every register behind a gate untimed in shift mode.
-# The gate is open then anyway, so a constant 1 is set on the leaf inputs
-# behind the buffers instead, all but the gates' test enables.
+# 1, which would leave the registers behind a gate untimed in shift mode.
+# Because the gate is open in shift mode anyway, we set the constant 1 on the
+# leaf inputs behind the buffers instead, except on the gate test enables.
 rename set_case_analysis sdc_set_case_analysis
 proc set_case_analysis {value objects} {
   if {$value ni {1 one}} {
@@ -188,15 +185,15 @@ proc set_case_analysis {value objects} {
   }
 }
 
-# Top constraints as the flow reads them once the tree is built
+# Top constraints, as after CTS
 out "Constraints, from [file tail $::env(FLAT_TOP_SDC)], with propagated clocks"
 set ::clock_tree_built 1
 read_constraints $::env(FLAT_TOP_SDC)
 out
 phase constraints
 
-# The lane's constraints are read in an interpreter of their own that keeps
-# each command with its arguments, and objects as {kind patterns}
+# Lane constraints are read in a separate interpreter that records each
+# command with its arguments, and objects as {kind patterns}
 set applied_commands {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis set_disable_timing set_clock_groups}
 set boundary_commands {create_clock set_clock_uncertainty set_clock_latency set_clock_transition set_propagated_clock
   set_input_delay set_output_delay set_driving_cell set_load set_input_transition set_timing_derate
@@ -241,13 +238,13 @@ $reader eval [read $channel]
 close $channel
 interp delete $reader
 
-# A query as the report shows it, a single name without a list around it
+# Query as report text
 proc query_text {query} {
   lassign $query command names
   return "\[[list $command [expr {[llength $names] == 1 ? [lindex $names 0] : $names}]]\]"
 }
 
-# A lane command as its constraints file gives it
+# Lane command as text
 proc lane_text {command arguments} {
   set kinds {port get_ports pin get_pins cell get_cells net get_nets clock get_clocks}
   set text $command
@@ -262,7 +259,7 @@ proc lane_text {command arguments} {
   return $text
 }
 
-# Clocks at a lane pin, found at the leaf inputs that it drives
+# Clocks at a lane pin
 proc lane_pin_clocks {lane port} {
   if {[info exists ::pin_clocks($lane,$port)]} {
     return $::pin_clocks($lane,$port)
@@ -277,8 +274,9 @@ proc lane_pin_clocks {lane port} {
   return $::pin_clocks($lane,$port)
 }
 
-# A clock is the lane's own when it reaches no register outside the lane
-# but SRAMs, so an exception between clocks alone stays inside the lane
+# A clock belongs to the lane when it reaches no register outside the lane
+# other than SRAMs. An exception between such clocks alone then stays inside
+# the lane.
 proc lane_owns_clock {lane name} {
   if {[info exists ::owned($lane,$name)]} {
     return $::owned($lane,$name)
@@ -295,8 +293,7 @@ proc lane_owns_clock {lane name} {
   return 1
 }
 
-# A lane object as the flat design names it: clocks by the clock at the
-# lane's pin, lane ports as the instance's pins, the rest with the prefix
+# Lane objects by flat names
 proc flat_objects {lane object} {
   lassign $object tag kind pattern
   if {$tag ne "lane_object"} {
@@ -333,10 +330,10 @@ proc flat_query {flat} {
   }
 }
 
-# One exception of the lane for one lane instance. A lane port in -from or
-# -to becomes a -through of the instance's pin, ahead of or after the
-# others, so that the path is the one that starts or ends at that port in
-# the lane alone. Other objects stay where they are.
+# Lane exception on one instance
+# A lane port in -from or -to becomes a -through of the instance pin, before
+# or after the other points, so that the path is the one that starts or ends
+# at that port in the lane alone. Other objects stay where they are.
 proc flat_exception {lane command arguments} {
   foreach place {options from before through after to} {
     set $place {}
@@ -382,8 +379,8 @@ proc flat_exception {lane command arguments} {
     error "lane constraints: '[lane_text $command $arguments]' would reach past u_lane$lane, since none of its clocks is the lane's own"
   }
 
-  # The command as text for the report, and run with the objects. Each
-  # item is {value}, {query} or {flag query}.
+  # Report text and command
+  # Items are {value}, {query} or {flag query}
   set text $command
   set run [list $command]
   foreach item [concat $options $from $before $through $after $to] {
@@ -402,13 +399,15 @@ proc flat_exception {lane command arguments} {
       lappend run $query
     }
   }
-  # OpenSTA reads the calling command back as a list, which {*}$run is not
+  # Use eval, because OpenSTA reads the calling command back as a list,
+  # which {*}$run is not
   eval $run
   return $text
 }
 
-# Case analysis on a lane port or pin: the top's constant must agree, or
-# is set. A port's constant is checked at the leaf inputs behind it.
+# Lane case analysis
+# A constant that the top already holds must agree, and is set otherwise.
+# Port constants are checked at the leaf inputs behind the port.
 proc flat_case {lane value object} {
   lassign [flat_objects $lane $object] kind names
   if {$kind ni {lane_pin pin}} {
@@ -441,8 +440,8 @@ proc flat_case {lane value object} {
   return [list $agreed [llength $free]]
 }
 
-# Each exception makes the timer find the clocks again, so the lanes'
-# clocks are all found before the first
+# Find all lane clocks before the first exception, because each exception
+# makes the timer find the clocks again
 foreach lane $lanes {
   dict for {name port} $lane_clocks {
     foreach clock [lane_pin_clocks $lane $port] {
@@ -480,7 +479,7 @@ out
 
 phase lane_constraints
 
-# The clock report alone needs no path reports
+# Path reports
 set clocks_only [expr {[info exists ::env(FLAT_CLOCKS_ONLY)] && $::env(FLAT_CLOCKS_ONLY)}]
 if {!$clocks_only} {
   # Setup and hold over all endpoints
@@ -524,7 +523,7 @@ if {!$clocks_only} {
 
   phase paths
 
-  # Paths across a lane's boundary, into the lanes and out of them
+  # Paths across lane boundaries
   set boundary_in {}
   set boundary_out {}
   foreach lane $lanes {
@@ -554,9 +553,8 @@ if {!$clocks_only} {
   phase boundary
 }
 
-# Clock report, in the functional mode: insertion at every register and
-# SRAM clock pin, the lanes' clock pins and the regional gates' enables.
-# An arrival is the rising edge's, midway between early and late.
+# Clock report, functional mode
+# Arrivals are of the rising edge, midway between early and late
 proc arrivals {pin} {
   set found {}
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
@@ -570,8 +568,7 @@ proc span {values} {
 }
 
 if {$mode eq "func"} {
-  # The arrivals are read from the search, which the clock report alone
-  # has not run yet
+  # Run the search first, because a clocks-only session has not run it yet
   sta::worst_slack -max
   set groups {}
   set channels {}
@@ -649,8 +646,7 @@ if {$mode eq "func"} {
   }
   out
 
-  # Each lane's clock pin, at the leaf inputs that it drives inside the
-  # lane, and the regional gate ahead of it with its enable's slack
+  # Lane clock pins and regional gates
   out "  lane  clk_core pin  gate CLK  gate GCLK  enable setup  enable hold  gate"
   foreach lane $lanes {
     set pin_times {}

@@ -1,5 +1,4 @@
-# usage: $PYTHON_EXE scripts/gds_picture.py LAYOUT.gds PICTURE.png [WIDTH_PIXELS]
-# Routing layers M2 to M7 of a GDS, for the pictures in runs/
+# Routing layers M2 to M7 of a GDS for runs/, run with $PYTHON_EXE
 import sys
 
 import klayout.lay as lay

@@ -1,4 +1,4 @@
-# usage: openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png [WIDTH_PIXELS] [trunk]
+# Layout picture of a database for runs/, run with openroad -python
 import re
 import struct
 import sys
@@ -69,8 +69,7 @@ for kind in order:
         if kind in ("sram", "block"):
             paint(instance.getBBox(), (40, 40, 40), frame=True)
 
-# Planned clock trunk: a line from each trunk cell to each of its loads, over
-# a faded placement
+# Clock trunk over a faded placement
 TRUNK_CELL = re.compile(r"^(clk_trunk_|clk_sram_write_|clk_lane_delay_|ch_clk_port_|ch_clk_repeat_|ch_clk_sram_read_)|u_lane_gate\.u_gate\.u_icg$")
 
 
@@ -116,7 +115,7 @@ if trunk:
                 if not load.isOutputSignal():
                     line(centre(pin.getBoxes()[0]), centre(load.getInst().getBBox()), (30, 60, 200) if name.startswith("ch") else (210, 20, 20))
 
-# pins as dark marks on the die edge
+# Pins on the die edge
 for term in block.getBTerms():
     if term.getSigType() in ("POWER", "GROUND"):
         continue

@@ -1,4 +1,4 @@
-# Reader of flat gate-level Verilog (yosys or OpenROAD write_verilog), used by gating_share and slvt_share
+# Flat gate-level Verilog reader (yosys or OpenROAD write_verilog)
 import re
 
 TOKEN = re.compile(r"""
