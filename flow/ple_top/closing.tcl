@@ -82,8 +82,61 @@ proc before_clock_tree {} {
   }
 }
 
+# The builder hangs each column's ungated registers (42 to 116 of them) on
+# a small tree of four leaves, which can reach 50 um down from their buffer
+# to the status registers beside the lanes. In run T6 that gave 88.7 ps of
+# clock slew at TT on 15 pins against the 60 ps limit. A register more
+# than leaf_reach um from its leaf buffer therefore moves to a new twin of
+# that buffer, placed among its neighbours and driven from the same net.
+set leaf_reach 25.0
+set leaf_group 20.0
+proc split_far_leaves {} {
+  global block leaf_reach leaf_group
+  set count 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    lassign [um_point $inst] x0 y0
+    set far {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      lassign [um_point [$iterm getInst]] x y
+      if {abs($x - $x0) + abs($y - $y0) > $leaf_reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+
+    # Groups at most leaf_group um across, each on a buffer at its centre
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach item $far {
+        lassign $item iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_group} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set far $rest
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set net [clock_buffer clkbuf_split_$count [[$inst getMaster] getName] $centre_x $centre_y $input]
+      move_loads [lmap item $group {lindex $item 0}] $net
+      incr count
+      incr moved [llength $group]
+    }
+  }
+  puts "leaf split: $moved register clock pins moved to $count new leaf buffers"
+}
+
 proc after_clock_tree {} {
   uplevel #0 {
+    split_far_leaves
     detailed_placement
     read_built_constraints
     source $flow_dir/$level/clock_balance.tcl
