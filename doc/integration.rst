@@ -11,8 +11,9 @@ and registers do is given in the *Erigeron-PLE interface*.
 The floorplan, grid, pin and clock figures in the sections below are from
 the final database of run T4 (the top on the final views of lane run R5)
 and its flat run with R5 (T4+R5). Run T5 kept the outline, pins and grid.
-"Results" and "Open misses" give the current figures, from T5 and lane run
-R6. The lane is signed off (R6), the top is not (see "Open misses").
+"Results" and "Open misses" give the current figures, from T6 and lane run
+R6, with its whole sign-off run. The lane is signed off (R6), the top is not
+(see "Open misses").
 
 Outline and floorplan
 ---------------------
@@ -173,8 +174,8 @@ to these straps.
      - everywhere
 
 The static drop limit of 3% is shared between the levels, 1% in the lane and 2%
-at the top. The drop on record is 0.22% in the lane (R5) and 1.87% at the top
-(T2), both estimates because they rest on the SRAM's typical-only model. The
+at the top. The drop on record is 0.19% in the lane (R6) and 1.88% at the top
+(T6), both estimates because they rest on the SRAM's typical-only model. The
 top's figure feeds each net along the whole length of its M9 straps, and the
 drop of the chip up to the straps therefore comes on top of it. The
 specification plans one bump pair for each lane column in each of two rows. That
@@ -350,8 +351,7 @@ including setup. Minimum delays are 0 ps. Inputs are driven by a
 
 ``scan_en`` is a constant in each mode (0 in function, 1 in shift), and the
 macro therefore does not time its transitions. All port budgets are met at SS
-and FF in T4 except the hold of three ``scan_in`` ports into the lanes'
-``ch_clk`` chains at FF (see "Open misses").
+and FF in the top's whole sign-off run on T6, whose slack check passes.
 
 Resets
 ------
@@ -413,7 +413,7 @@ chains pass straight through ports 9i to 9i+8. All scan flops are
 ``SDFHx1``, which has only an inverted output. A chain of odd length therefore
 shifts out the inverse of what went in. The reset synchronizers are not scan
 flops. The shift simulation on the final netlists passed for all 81 chains
-(T4) and for the lane's 9 (R5).
+(T6) and for the lane's 9 (R6).
 
 .. list-table::
    :header-rows: 1
@@ -427,32 +427,32 @@ flops. The shift simulation on the final netlists passed for all 81 chains
      - ``clk_core``
      - 733
      - inverted
-     - R5
+     - R6
    * - 9i+4
      - ``clk_core``
      - 732
      - true
-     - R5
+     - R6
    * - 9i+8
      - ``ch_clk[i]``
      - 539
      - inverted
-     - R5
+     - R6
    * - 72, 74, 76, 77, 79
      - ``clk_core``
      - 1,829
      - inverted
-     - T4
+     - T6
    * - 73, 75, 78
      - ``clk_core``
      - 1,830
      - true
-     - T4
+     - T6
    * - 80
      - ``cfg_clk``
      - 58
      - true
-     - T4
+     - T6
 
 The longest chain takes 1,830 shift cycles, 18.3 us at 100 MHz.
 
@@ -471,20 +471,21 @@ estimates.
      - Value
      - Run
    * - Power of the macro with its eight lanes
-     - 224 mW (an estimate), each SRAM counted at 2.5 mW
-     - T2
+     - 226.4 mW (an estimate)
+     - T6
    * - Static IR drop
-     - 1.87% at the top, 0.22% in the lane (estimates)
-     - T2, R5
+     - 1.88% at the top, 0.19% in the lane (estimates)
+     - T6, R6
    * - Hold at the SRAM write inputs at FF
-     - -3.8 ps at lane 4's bank 3 (an estimate)
-     - T4+R5
+     - +9.0 ps at lane 2's write address (an estimate)
+     - T6+R6
 
 Results
 -------
 
-Top figures are from run T5, the lane's from R6, and timing across the
-hierarchy from flat timing of T5 with R6's netlist and parasitics (T5+R6).
+Top figures are from run T6 and the top's whole sign-off run on it (commit
+60d25bd), the lane's from R6, and timing across the hierarchy from flat
+timing of T6 with R6's netlist and parasitics (T6+R6).
 
 .. list-table::
    :header-rows: 1
@@ -496,45 +497,45 @@ hierarchy from flat timing of T5 with R6's netlist and parasitics (T5+R6).
    * - Outline
      - a rectangle about four times as wide as tall
      - 823.824 x 199.800 um (4.1 to 1), lane 87.696 x 96.120 um
-     - T5, R6
+     - T6, R6
    * - Utilization
      - 52% at the top, 58% in the lane
-     - 52.5%, 57.5%
-     - T5, R6
+     - 52.7%, 57.5%
+     - T6, R6
    * - Cells
      - about 15,000 at the top, 24,000 a lane
-     - top 29,376 at synthesis and 38,709 routed, lane 24,720 and 26,909
-     - P1 and T5, R6
+     - top 29,376 at synthesis and 43,289 routed, lane 24,720 and 26,909
+     - P1 and T6, R6
    * - ``clk_core`` setup at SS
      - met
-     - +28.9 ps at the top, +31.7 ps in the lane, +4.6 ps flat
-     - T5, R6, T5+R6
+     - +1.5 ps at the top, +31.7 ps in the lane, +1.5 ps flat
+     - T6, R6, T6+R6
    * - Hold at SS and FF
      - met
-     - +5.0 ps at FF at the top, +3.0 ps in the lane, -0.4 ps at FF flat
-     - T5, R6, T5+R6
+     - +0.9 ps at FF at the top, +3.0 ps in the lane, +0.9 ps at FF flat
+     - T6, R6, T6+R6
    * - Regional gate enable slack
      - met at SS and FF
-     - setup at least +288.4 ps, hold at least +213.2 ps
-     - T5+R6
+     - setup at least +304.8 ps, hold at least +212.3 ps
+     - T6+R6
    * - SLVT share
      - at most 35%
-     - 0.9% at the top, 0.7% in the lane
-     - T5, R6
+     - 0.5% at the top, 0.7% in the lane
+     - T6, R6
    * - Core flops behind a clock gate
      - at least 85%
      - 95.8% at the top, 96.0% in the lane
      - synthesis, unchanged since T4 and R5
    * - Routing
      - clean
-     - 0 violations from the router at both levels. The lane passes
-       sign-off drc and lvs, and so does the top.
-     - T5, R6
+     - 0 violations from the router at both levels; sign-off drc and lvs
+       pass at both levels
+     - T6, R6
    * - Sign-off
      - SIGNOFF PASS at every level
-     - lane SIGNOFF PASS (27 checks), and the top has no whole run on T5
-       (T2's gave SIGNOFF FAIL)
-     - R6, T2
+     - lane SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 28 checks pass and
+       clocks fails on clock slew at TT
+     - R6, T6
 
 Open misses
 -----------
@@ -546,30 +547,16 @@ Open misses
      - Figure
      - Run
      - What it means for the chip
-   * - Lane clock pins' spread
-     - 288.7 to 317.1 ps at SS, 28.4 ps apart against 20 ps
-     - T5+R6
-     - Inside the macro. The flops of lane 2 run up to 28 ps earlier than
-       those of the other lanes.
-   * - ``clk_core`` insertion floor and skew
-     - top registers from 469.8 ps against 480 ps, and skew 111.5 ps
-       against 100 ps
-     - T5+R6
-     - The chip sees the macro's early edge 10.2 ps sooner than the window
-       allows.
-   * - Hold at the SRAM write inputs at FF
-     - -0.4 ps flat on 2 paths from ``u_lane2`` into ``g_lane[2].g_bank[2]``
-       (an estimate)
-     - T5+R6
-     - Rests on the SRAM's typical-only model.
-   * - Slew at the top
-     - 1 pin over 320 ps at SS (353 ps on a beat bit to the gearboxes)
-     - T5
+   * - Clock slew at TT
+     - 88.651 ps against 60 ps on 15 of 14,713 clock pins (worst
+       ``u_status.desc_err_q[6]``); in T7, which splits the far register
+       leaves, 60.7 ps at lane 5's regional gate and at most 52.2 ps at a
+       register (read on T7's SPEF, no sign-off run yet)
+     - T6, T7
      - Inside the macro.
    * - Sign-off of the top
-     - No whole ``signoff run`` on T5. The ``--only`` checks that finished
-       (lock, size, structure, equiv, crossings, placement, lvs, drc) pass.
-     - T5, T2
+     - SIGNOFF FAIL on the clocks check only
+     - T6
      - The macro is delivered from its best routed database, not signed
        off.
 

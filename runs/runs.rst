@@ -223,3 +223,16 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (router)
      - 9,135
      - t6_top_clock_trim.rst
+   * - T7
+     - 71ebf1a
+     - ple_lane, ple_top
+     - both from synthesis in an empty build folder, far register leaves
+       split at the top; lane as R6 (whole sign-off PASS), top to its
+       final report
+     - +1.5
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - t7_top_leaf_split.rst
