@@ -93,7 +93,14 @@ What is open
   driver of its own for each tap, judged at global route.
 * The top's registers start at 480.5 ps at SS in the flow's report, 0.5
   ps above the floor of the specification's window.
-* No whole ``signoff run`` of the top was made on T7, and flat timing and
-  its clock report (``scripts/flat_timing``) did not end within the
-  session. T7's figures rest on the flow's reports and this run's own
-  extracted reading.
+* Flat timing with R6 (``scripts/flat_timing``, four sessions at once on
+  one thread each) fails in two places where T6 passed. Setup at SS in
+  function mode reads -0.5 ps (T6: +1.5 ps), and the clock report reads
+  ``clk_core`` 480.5 to 582.3 ps at SS, a skew of 101.8 ps against 100
+  (T6: 97.2 ps). The other sessions pass: SS shift +525.5/+10.9 ps, FF
+  function +136.3/+3.8 ps and FF shift +645.7/+3.8 ps. The lane pins are
+  2.3 ps apart, ``ch_clk`` reaches at most 199.4 ps with skew 38.9 ps,
+  and the gate enables keep +296.6 ps setup and +202.1 ps hold. The new
+  leaves put column 3's earliest registers at 480.5 ps, so the balance's
+  register aim has to rise a few ps with them.
+* No whole ``signoff run`` of the top was made on T7.
