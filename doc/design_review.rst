@@ -218,7 +218,8 @@ Layout findings
 ---------------
 
 A read of the first full pass (lane run R5, top run T4) found four places
-where the layout, rather than the plan's logic, set the result. Each fix
+where the layout, rather than the plan's logic, set the result (L1 to L4);
+the runs that followed found three more (L5 to L7). Each fix
 changes how the design is laid out, and the last column names the run that
 shows it.
 
@@ -260,7 +261,8 @@ shows it.
        launch into them.
      - medium
      - The balance reads the lane's insertion range from its timing view.
-       The top's registers aim low in the window (510 ps), and each lane
+       The top's registers aim low in the window (510 ps, 518 ps from run
+       T8, see L7), and each lane
        pin is set so that the lane's earliest flop follows its launching
        registers while its latest stays under 590 ps.
      - top run T5
@@ -286,3 +288,24 @@ shows it.
        chains. The ECO leaves every clock cell to hold repair, which is met
        with more margin before routing.
      - top run T6 (lane pins 4.5 ps apart, skew 97.2 ps)
+   * - L6
+     - The top's ungated registers hung on four-leaf trees with no sink
+       clustering, and one leaf reached 46 um to the status registers
+       beside lane 6: 88.651 ps of clock slew at TT against 60 ps (run T6's
+       sign-off).
+     - medium
+     - Any register more than 25 um from its leaf buffer moves to a twin
+       buffer at its group's centre before the balance.
+     - top run T7 (worst register clock pin 52.2 ps at TT, extracted)
+   * - L7
+     - The trunk's root drove both repeaters over 35 um down and 98 um to
+       each side (89 ps at their inputs at TT), and each fourth-level point
+       drove two taps' gates and column chains 98 um apart (60.7 ps at lane
+       5's gate). With T7's new leaves the top's earliest register came to
+       480.5 ps, 101.8 ps before the lanes' latest.
+     - medium
+     - The root drives one buffer on the trunk's line below it, and every
+       tap has a driver of its own above it, so that no trunk net spans more
+       than two loads about 100 um apart. The two new stages come out of
+       the delay chains. The top's registers aim at 518 ps.
+     - top run T8

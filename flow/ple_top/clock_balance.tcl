@@ -20,7 +20,10 @@ source $flow_dir/$level/clock_groups.tcl
 # SRAM write clocks 65 ps, and the lane pins 62.5 to 71.8 ps (68.4 on
 # average). Run T4's figures for the lane pins, taken lane by lane, were
 # off by up to 17 ps in T5, so the lanes share the average.
-set register_aim 510.0
+# The aim rose from 510 to 518 ps after run T7, whose split register leaves
+# brought the top's earliest register to 480.5 ps, 101.8 ps before the
+# lanes' latest (582.3) in its flat clock report.
+set register_aim 518.0
 set lane_floor 485.0
 set lane_ceiling 590.0
 set register_offset 46.0

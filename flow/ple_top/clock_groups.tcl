@@ -176,9 +176,12 @@ proc write_clock_report {file} {
   }
   puts $channel ""
   puts $channel "trunk and taps at SS and FF (ps)"
-  set points {clk_trunk_root/Y clk_trunk_repeat_0/Y clk_trunk_repeat_1/Y}
+  set points {clk_trunk_root/Y clk_trunk_centre/Y clk_trunk_repeat_0/Y clk_trunk_repeat_1/Y}
   foreach name {clk_trunk_l1_0 clk_trunk_l1_1 clk_trunk_l2_0 clk_trunk_l2_1 clk_trunk_l2_2 clk_trunk_l2_3} {
     lappend points $name/Y
+  }
+  dict for {lane gate} $regional_gates {
+    lappend points clk_trunk_tap_$lane/Y
   }
   dict for {lane gate} $regional_gates {
     lappend points "[$gate getName]/CLK" "[$gate getName]/GCLK"

@@ -1,6 +1,8 @@
 # ple_top clock structure, built before the tree builder runs. clk_core
-# enters at the north centre and a balanced trunk (root, two repeaters, two
-# and then four branch points) reaches one tap above each lane column. At each tap sit the lane's regional
+# enters at the north centre and a balanced trunk (root, centre, two
+# repeaters, two and then four branch points, and a driver for each tap)
+# reaches one tap above each lane column. No trunk net spans more than two
+# loads about 100 um apart. At each tap sit the lane's regional
 # gate with its enable flop, and the root of that column's register tree. The
 # gate drives the lane's clk_core pin and, behind a delay chain, the write
 # clocks of the lane's four SRAMs. Each ch_clk[i] is buffered at its pin and
@@ -176,11 +178,15 @@ set pin_box [[$block findBTerm clk_core] getBBox]
 set root_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set root_net [clock_buffer clk_trunk_root $trunk_buffer $root_x [expr {$die_y1 - 4.0}] $core_port_net]
 
+# The root drives one buffer on the trunk's line below it. In run T7 the
+# root drove both repeaters over 35 um down and 98 um to each side
+# (4.4 kOhm, 22.5 fF extracted), and their inputs read 89 ps of slew at TT.
 set centre_x [expr {([dict get $tap_x 0] + [dict get $tap_x 7]) / 2}]
+set centre_net [clock_buffer clk_trunk_centre $trunk_buffer $root_x $trunk_y $root_net]
 set level_nets {}
 foreach half {0 1} {
   set half_x [expr {([dict get $tap_x [expr {4 * $half}]] + [dict get $tap_x [expr {4 * $half + 3}]]) / 2}]
-  lappend level_nets [clock_buffer clk_trunk_repeat_$half $trunk_buffer [expr {($centre_x + $half_x) / 2}] $trunk_y $root_net]
+  lappend level_nets [clock_buffer clk_trunk_repeat_$half $trunk_buffer [expr {($centre_x + $half_x) / 2}] $trunk_y $centre_net]
 }
 foreach {depth span} {1 4 2 2} {
   set nets {}
@@ -193,8 +199,12 @@ foreach {depth span} {1 4 2 2} {
   set level_nets $nets
 }
 
-# Taps: the fourth-level points drive the two taps below them. At each tap
-# sits the regional gate, sized for its two branch drivers, with its enable
+# Taps: each fourth-level point drives a tap driver on the trunk's line
+# above each of the two taps below it, and the tap driver drives its
+# tap alone. In run T7 the point drove both taps' gates and column chains
+# (3.8 kOhm, 20 fF extracted), and lane 5's gate read 60.7 ps of clock
+# slew at TT. At each tap sits the regional gate, sized for its two branch
+# drivers, with its enable
 # flop beside it. Synthesis keeps the enable flop apart from the lane's
 # running flop (flow/1_synth.tcl), so the flop, scanned like the others,
 # and the inverters or buffers between it and the gate move to the tap.
@@ -202,7 +212,7 @@ set tap_nets {}
 set enable_flops {}
 dict for {lane gate} $gates {
   set x [dict get $tap_x $lane]
-  set net [lindex $level_nets [expr {$lane / 2}]]
+  set net [clock_buffer clk_trunk_tap_$lane $branch_buffer $x $trunk_y [lindex $level_nets [expr {$lane / 2}]]]
   dict set tap_nets $lane $net
   move_loads [list [$gate findITerm CLK]] $net
   $gate swapMaster [$db findMaster $gate_cell]
