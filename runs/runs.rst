@@ -236,3 +236,16 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (router)
      - 
      - t7_top_leaf_split.rst
+   * - T8
+     - fd81575
+     - ple_top
+     - from the clock stage on R6: a centre buffer below the root and a
+       driver for each tap on the trunk, register aim 518 ps; to its final
+       and clock reports
+     - +15.7
+     - 0
+     - -1.1 (FF, a scan shift path)
+     - 0
+     - 0 (router)
+     - 
+     - t8_top_trunk_taps.rst

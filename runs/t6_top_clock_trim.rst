@@ -140,3 +140,16 @@ What is thin
   whose chain is all SLVT after the trim, so no later swap can move it.
 * The flow's own check counts 17 clock pins over 60 ps at SS after the
   ECO (the specification's limit is at TT, which sign-off judges).
+
+Sign-off
+--------
+
+``make signoff`` from a clean checkout of commit 60d25bd (build folder
+reused, every stage up to date by the content of its inputs), with
+``--record``, gave SIGNOFF PASS for the lane (27 checks) and SIGNOFF FAIL
+for the top: 28 checks pass and ``clocks`` fails on clock slew at TT,
+88.651 ps against 60 ps on 15 of 14,713 clock pins (worst
+``u_status.desc_err_q[6]$_SDFF_PN0_/CLK``). The run's figures are those of
+``runs/signoff.csv`` as committed at 860b970. The cause, the ungated
+registers' leaf buffers reaching up to 46 um, is taken up in run T7
+(``t7_top_leaf_split.rst``).
