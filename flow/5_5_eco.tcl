@@ -14,8 +14,11 @@ set corners {SS FF}
 if {[info exists ::env(ECO_ROUND)]} {
   source $flow_dir/eco_vt.tcl
   source $flow_dir/eco_route.tcl
+  if {[file exists $flow_dir/$level/eco.tcl]} {
+    source $flow_dir/$level/eco.tcl
+  }
   eco_round $::env(ECO_ROUND) $::env(ECO_INPUT) $::env(ECO_SPEF) $::env(ECO_OUTPUT)
-  return
+  exit
 }
 
 read_checkpoint_corners 5_4_route $corners
@@ -57,6 +60,35 @@ source $flow_dir/eco_vt.tcl
 if {[file exists $flow_dir/$level/eco.tcl]} {
   source $flow_dir/$level/eco.tcl
 }
+# Buffer rounds, each in a session of its own that reads the routed
+# database and the SPEF extracted from it (flow/eco_route.tcl). The
+# detailed router keeps every routed net's wires and routes the stripped
+# ones, but each of its passes visits the whole block (run E1). The last
+# round's database becomes 5_5_eco.odb; the summary follows the lines given.
+proc eco_buffer_rounds {input spef summary} {
+  global level_dir reports flow_dir
+  set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set output 5_5_eco_round$round
+    exec env ECO_ROUND=$round ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output \
+      openroad -no_init -no_splash -exit $flow_dir/5_5_eco.tcl >@ stdout 2>@ stderr
+    set channel [open $reports/eco_round$round.txt]
+    set lines [split [read $channel] \n]
+    close $channel
+    lappend summary [lindex $lines 0]
+    set left [lindex [lsearch -inline $lines {misses_after *}] 1]
+    set cells [lindex [lsearch -inline $lines {cells *}] 1]
+    set input $output
+    set spef $output
+    if {$left == 0 || $cells == 0} break
+  }
+  set channel [open $reports/eco_summary.txt w]
+  puts $channel [join $summary \n]
+  close $channel
+  puts "ECO: [join $summary "\nECO: "]"
+  file copy -force $level_dir/$input.odb $level_dir/5_5_eco.odb
+}
+
 unset_case_analysis [get_ports scan_en]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
   ([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0) + [llength [eco_clock_edge_pins]] + \
@@ -87,6 +119,16 @@ if {$misses && $repair eq "vt"} {
   }
   close $channel
   exec openroad -no_init -no_splash -exit $flow_dir/eco_vt_apply.tcl >@ stdout 2>@ stderr
+  # Misses that the swaps left (slew from a wire's resistance, hold on a
+  # path without a clock cell to swap) go to buffer rounds on the swapped
+  # routed database where the level asks for them (eco_buffer_after_swaps).
+  # The SPEF from before the swaps still serves, as a swap changes no wire.
+  if {[info exists eco_buffer_after_swaps] && $eco_buffer_after_swaps} {
+    source $flow_dir/eco_route.tcl
+    if {[eco_misses]} {
+      eco_buffer_rounds 5_5_eco 5_5_eco_before [list $summary]
+    }
+  }
 } elseif {!$misses || $repair eq "0"} {
   set summary [expr {$misses ? "$misses slew, capacitance or slack misses left, repair switched off, database unchanged" : "no misses, database unchanged"}]
   puts "ECO: $summary"
@@ -101,32 +143,5 @@ if {$misses && $repair eq "vt"} {
   # misses at sign-off)
   file copy -force $level_dir/5_4_route.odb $level_dir/5_5_eco.odb
 } else {
-
-  # Buffer rounds, each in a session of its own that reads the routed
-  # database and the SPEF extracted from it (flow/eco_route.tcl). The
-  # detailed router keeps every routed net's wires and routes the stripped
-  # ones, but each of its passes visits the whole block (run E1).
-  set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-  set input 5_4_route
-  set spef 5_5_eco_before
-  set summary {}
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set output 5_5_eco_round$round
-    exec env ECO_ROUND=$round ECO_INPUT=$input ECO_SPEF=$spef ECO_OUTPUT=$output \
-      openroad -no_init -no_splash -exit $flow_dir/5_5_eco.tcl >@ stdout 2>@ stderr
-    set channel [open $reports/eco_round$round.txt]
-    set lines [split [read $channel] \n]
-    close $channel
-    lappend summary [lindex $lines 0]
-    set left [lindex [lsearch -inline $lines {misses_after *}] 1]
-    set cells [lindex [lsearch -inline $lines {cells *}] 1]
-    set input $output
-    set spef $output
-    if {$left == 0 || $cells == 0} break
-  }
-  set channel [open $reports/eco_summary.txt w]
-  puts $channel [join $summary \n]
-  close $channel
-  puts "ECO: [join $summary "\nECO: "]"
-  file copy -force $level_dir/$input.odb $level_dir/5_5_eco.odb
+  eco_buffer_rounds 5_4_route 5_5_eco_before {}
 }

@@ -51,6 +51,42 @@ proc eco_hold_fixed_cells {} {
   return $held
 }
 
+# Loads over the slew limit on the extracted wires get a buffer of their
+# own, placed at their centre, when a net has two or more of them. In the
+# first buffer round of run T9, repair_design rebuffered net10074 (a BUFx10
+# to 35 loads spread over 50 um) on estimated wires, and once routed again
+# its far loads read 390.9 ps against 320. Returns the count of buffers.
+proc eco_split_slew_loads {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set instances [eco_instances]
+  set groups {}
+  foreach pin [eco_slew_pins] {
+    set iterm [eco_iterm $instances $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    dict lappend groups [[$iterm getNet] getName] $pin
+  }
+  set count 0
+  dict for {net loads} $groups {
+    if {[llength $loads] < 2} continue
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      lassign [[[eco_iterm $instances $pin] getInst] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {$x / [llength $loads] / $micron}]
+    set y [expr {$y / [llength $loads] / $micron}]
+    insert_buffer -buffer_cell $::eco_split_buffer -net [get_nets $net] -load_pins [get_pins $loads] \
+      -location [list $x $y] -buffer_name eco_split_$count -net_name eco_split_${count}_net
+    puts [format "ECO split: %d loads of %s over the slew limit to a buffer at (%.1f, %.1f)" [llength $loads] $net $x $y]
+    incr count
+  }
+  return $count
+}
+set eco_split_buffer BUFx6f_ASAP7_75t_L
+
 # Repair, legal places for the changed cells, and their nets stripped.
 # Returns the counts of changed cells and of nets to route.
 proc eco_repair_and_strip {} {
@@ -69,12 +105,18 @@ proc eco_repair_and_strip {} {
   # write new guides for every net
   global_route -start_incremental
 
-  # Repair with the scan enable free, so that shift paths count
+  # Repair with the scan enable free, so that shift paths count. A level
+  # may set the ECO's own margins (eco_setup_margin, eco_hold_margin), so
+  # that a round after threshold swaps mends misses without reworking
+  # every path under the margins of the stages before routing.
+  set setup [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : $setup_margin}]
+  set hold [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : $hold_margin}]
   unset_case_analysis [get_ports scan_en]
+  eco_split_slew_loads
   repair_design
   set_flow_dont_use 1
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -setup -setup_margin $setup -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $hold -setup_margin 0
   set_flow_dont_use
   set_case_analysis 0 [get_ports scan_en]
 
