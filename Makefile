@@ -214,7 +214,8 @@ ple_top-clock-report: ple_top-final
 	  env LEVEL=ple_top LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_FINAL_VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/ple_top/clock_report.tcl
 
 # The ECO swaps threshold flavours on the extracted routed database, which
-# needs no routing (ECO_REPAIR=vt). ECO_REPAIR=buffer repairs with buffers
+# needs no routing (ECO_REPAIR=vt); a level that sets eco_buffer_after_swaps
+# (the top) follows with buffer rounds when misses are left. ECO_REPAIR=buffer repairs with buffers
 # and sizing in up to ECO_ROUNDS rounds and routes only the nets it
 # changed, but every pass of the detailed router still costs about a full
 # pass over the block (run E1). ECO_REPAIR=0 reports only.

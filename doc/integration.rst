@@ -11,8 +11,9 @@ and registers do is given in the *Erigeron-PLE interface*.
 The floorplan, grid, pin and clock figures in the sections below are from
 the final database of run T4 (the top on the final views of lane run R5)
 and its flat run with R5 (T4+R5). Run T5 kept the outline, pins and grid.
-"Results" and "Open misses" give the current figures, from T6 and lane run
-R6, with its whole sign-off run. The lane is signed off (R6), the top is not
+"Results" gives the figures of T6 and lane run R6, with its whole sign-off
+run; "Open misses" is brought to T9 (the README's table of targets gives
+T9's figures). The lane is signed off (R6), the top is not
 (see "Open misses").
 
 Outline and floorplan
@@ -547,18 +548,14 @@ Open misses
      - Figure
      - Run
      - What it means for the chip
-   * - Clock slew at TT
-     - 88.651 ps against 60 ps on 15 of 14,713 clock pins (worst
-       ``u_status.desc_err_q[6]``); in T7, which splits the far register
-       leaves, 60.7 ps at lane 5's regional gate and at most 52.2 ps at a
-       register (read on T7's SPEF, no sign-off run yet)
-     - T6, T7
-     - Inside the macro.
    * - Sign-off of the top
-     - SIGNOFF FAIL on the clocks check only
-     - T6
-     - The macro is delivered from its best routed database, not signed
-       off.
+     - no whole sign-off run on T9, the current layout; the last whole run
+       (T6) gave SIGNOFF FAIL on the clocks check only, whose clock slew
+       at TT reads 53.365 ps against 60 on T8 (sign-off's clocks check
+       alone), and T9 keeps T8's clock tree but for 35 threshold swaps
+     - T6, T8, T9
+     - The macro is delivered from its best routed database (T9), not
+       signed off.
 
 Hand-off
 --------

@@ -249,3 +249,16 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (router)
      - 
      - t8_top_trunk_taps.rst
+   * - T9
+     - 3bce417
+     - ple_top
+     - ECO and later stages on T8's routed database and R6: trim swaps
+       above the lane gates, a buffer round with a load split; to its
+       final and clock reports and flat timing
+     - +10.2
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - t9_top_eco_rounds.rst

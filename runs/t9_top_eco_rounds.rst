@@ -1,0 +1,173 @@
+T9: the top's ECO with trim swaps above the lane gates and a buffer round
+=========================================================================
+
+Run T9 reran the top's ECO and later stages at commit 3bce417 on the
+routed database of run T8 (``5_4_route.odb``, unchanged) and the lane of
+run R6, on twelve threads. The changes are in ``flow/ple_top/eco.tcl``,
+``flow/5_5_eco.tcl`` and ``flow/eco_route.tcl``. The lane's ECO stage
+reran, as its scripts changed, and wrote the same bytes as before, so no
+later lane stage ran.
+
+T8's misses
+-----------
+
+* Lanes 2 and 3's clock pins stayed at 338.5 and 338.4 ps at SS after the
+  trim, 14 ps over its limit of 324.3 ps, with every delay buffer of their
+  chains SLVT. Their registers reached 596.2 and 596.0 ps in the flat
+  clock report, against 595. The routed trunk's west half is slower: at
+  TT, taps 2 and 3's drivers have their input at 171 ps against 155 to 163
+  ps at the other taps.
+* Hold at FF was -1.1 ps on one scan path, from
+  ``u_desc_router.u_skid.g_lane[3].u_credit.status`` (column 4) to the
+  scan input of ``g_lane[1]``'s twin (column 3). Its capture clock runs
+  through the west half and is 51 ps later than the launch clock at FF.
+  The ECO's hold swaps leave every clock cell alone, so they had nothing
+  to swap.
+* 20 loads of ``net10074`` were over the 320 ps slew limit (at most
+  364.7 ps at FF). The net's driver, a BUFx10 near the east end, reads
+  34 ps at its output; the slew comes from the wire. Its 35 loads span
+  about 50 x 18 um, with 28.5 fF of wire. Its global-route estimate had
+  been under the limit. Swapping the driver to SLVT did not mend it.
+* T8's sign-off run of the clocks, slack and electrical checks alone
+  (``--only``, build folder reused) found clock slew at TT of at most
+  53.365 ps on 14,713 pins (``g_lane[6].u_lane_gate.running``), so the
+  ``clocks`` check passes. The slack check failed on that hold path
+  (-1.064 ps) and the electrical check on ``net10074``. The sign-off
+  command's own extraction read the same slews as the flow (364.7 ps).
+
+Fixes
+-----
+
+* Clock trim (``flow/ple_top/eco.tcl``). Once a lane's delay chain is
+  all SLVT, the trim goes on up the lane's clock path: the lane's
+  regional gate, the tap's driver, and the tap's branch point
+  (``clk_trunk_l2_*``, shared by two lanes and their columns). The trunk
+  above the branch points stays as built.
+* The trim's floors are now set once, at its start. Worst setup may fall
+  to 10 ps (``trim_setup_floor``). Worst hold may fall by 0.5 ps
+  (``trim_hold_give``) from the lesser of its start value and the hold
+  margin. In a first try, the floors were each swap's own slack before,
+  and lane 3's gate and tap 2's driver were refused. The refusals'
+  figures were not printed then. Both cells' input pins load the net that
+  also clocks column 3, where the worst hold path is captured. In a query
+  of the swapped database, tap 2's swap moved no worst slack by 0.1 ps or
+  more, and with the floors set at the start both swaps were kept. So the
+  refusals most likely came from changes of less than 0.1 ps, which the
+  comment in ``flow/ple_top/eco.tcl`` calls hundredths of a ps. That
+  first try kept 32 swaps: T8's 29 and the gates of lanes 1, 2 and 4.
+* Buffer round after the swaps (``flow/5_5_eco.tcl``,
+  ``eco_buffer_after_swaps``). When misses are left after the threshold
+  swaps, the ECO runs buffer rounds on the swapped routed database. Each
+  round runs in a session of its own, and only the changed nets are
+  routed again (run E1). For these rounds the top repairs hold to 5 ps,
+  and setup only where it fails (``eco_hold_margin``,
+  ``eco_setup_margin``).
+* Load split (``flow/eco_route.tcl``). A net with two or more loads over
+  the slew limit on the extracted wires gets a buffer (BUFx6f) at the
+  centre of those loads, which then hang on it alone. This runs before
+  ``repair_design``. In a first try without it, ``repair_design``
+  rebuffered ``net10074`` on estimated wires. Once routed again, the far
+  loads read 390.9 ps.
+* The round's session ended with a ``return`` outside a procedure, which
+  failed the stage after its first round; it now ends with ``exit``.
+
+Figures
+-------
+
+Extracted figures are from the final SPEF; the flow's figures have the
+scan enable free. T8's ECO took 964 s, T9's 3,560 s (the threshold swaps
+and their own extraction, then one buffer round: repair 195 s, detailed
+route 1,521 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T8
+     - T9
+   * - ECO trim, lane pins at SS
+     - 29 swaps; 332.2 to 355.0 ps trimmed to 322.8 to 338.5 ps, lanes 2
+       and 3 over the limit of 324.3 ps
+     - 35 swaps; trimmed to 319.0 to 327.6 ps. Lane 2 took its gate, tap
+       2's driver and ``clk_trunk_l2_1``; lane 3 its gate; lanes 1 and 4
+       their gates. Tap 3's driver was refused (worst setup 6.41 ps
+       against the floor of 10 ps)
+   * - after the swaps
+     - setup +15.7 ps SS, hold -1.0 ps FF, 20 pins over the slew limit
+     - setup +10.3 ps SS, hold +0.8 ps FF (the swap of
+       ``clk_trunk_l2_1`` moved column 3's capture clock earlier), 20
+       pins over the slew limit
+   * - buffer round
+     - none
+     - 20 loads of ``net10074`` to one BUFx6f at (149.1, 146.9) um; 2
+       buffers on long wires; 37 hold buffers on 47 endpoints under 5
+       ps; 50 cells new, resized or moved, 100 nets routed again, 69
+       other nets rewritten by the router; router report empty; 0 misses
+       left
+   * - final, extracted (``6_report``)
+     - setup +15.7 ps SS, hold +6.4 ps SS and -1.1 ps FF; 20 slew pins
+     - setup +10.2 ps SS, hold +14.1 ps SS and +1.2 ps FF; no slew or
+       capacitance miss; 43,082 cells, 184 SLVT (0.4%)
+   * - flow clock report (``6_clock_report``), SS
+     - top registers 499.5 to 561.8 ps, lane pins 322.8 to 338.5 ps,
+       SRAM write clocks 507.9 to 536.9 ps
+     - top registers 499.5 to 559.5 ps, lane pins 319.0 to 327.6 ps,
+       SRAM write clocks 507.9 to 521.1 ps
+   * - flat timing with R6 (``scripts/flat_timing``)
+     - func: setup +9.5 ps SS, hold +6.4 ps SS and -1.1 ps FF (fail);
+       shift: hold -1.1 ps FF (fail)
+     - func: setup +10.2 ps SS and +140.8 ps FF, hold +12.9 ps SS and
+       +1.2 ps FF; shift: setup +525.9 ps SS and +659.6 ps FF, hold
+       +12.9 ps SS and +1.2 ps FF; all pass
+   * - flat clock report, SS
+     - clk_core 499.5 to 596.2 ps (lanes 2 and 3 over 595, fail), skew
+       96.7 ps, lane pins 15.6 ps apart
+     - clk_core 499.5 to 585.2 ps, skew 85.7 ps, lane pins 318.4 to 327.0
+       ps (8.6 ps apart; 12.3 ps at FF), regional gate enables at least
+       +300.5 ps setup and +202.2 ps hold, ch_clk at most 198.4 ps with
+       skew at most 37.9 ps; pass (``runs/clock_report_t9.txt``)
+   * - sign-off checks alone (``--only``)
+     - clocks pass (clock slew 53.365 ps at TT, 0 of 14,713 pins over);
+       slack fails (hold -1.064 ps at FF); electrical fails (14 to 20
+       slew pins on ``net10074``)
+     - a run of the slack, clocks, electrical, routing, parasitics,
+       corners, placement, structure and equiv checks alone (``--only``,
+       six cores) was stopped unfinished at the landing. Equiv, structure
+       and placement passed. Its timing reports that had been written (func
+       at SS and TT, shift at SS and FF) were read: no setup, hold or slew
+       violation; worst slew 305.6 ps at SS (``place7492/A``, func) and
+       279.5 ps at FF (shift). Func at FF and shift at TT had not been
+       timed; no verdict of slack, clocks, electrical or routing
+
+.. image:: ple_top_clock_trunk_t9.png
+   :alt: ple_top clock trunk of run T9: clk_core in red, the channel clocks in blue
+
+.. image:: ple_top_routed_t9.png
+   :alt: ple_top routed in run T9: lanes in blue, SRAMs in orange, top cells in green
+
+The clock trunk (clk_core in red as lines from each driver to its loads,
+the channel clocks in blue) and the routed top of T9
+(``scripts/layout_picture.py`` on ``6_final.odb``): lanes in blue, SRAMs
+in orange, registers in dark green, logic in light green, clock cells in
+red.
+
+What T9 gained and what is left
+-------------------------------
+
+* Flat timing passes at SS and FF in both modes, and the clock report
+  passes: T8's three misses (lanes 2 and 3's late registers, hold at FF,
+  slew on ``net10074``) are mended by the ECO alone, on T8's routed
+  database.
+* Scan shift passes through all 81 of the top's chains on T9's final
+  netlist (``scripts/scan_shift``), and the SLVT share is 0.4%
+  (``scripts/slvt_share``).
+* The margins are thin: setup +10.2 ps at SS is the trim's floor at
+  work, and hold +1.2 ps at FF is what the round's 5 ps on estimated
+  wires became once routed and extracted.
+* The cause of the trunk's slower west half is not mended; the trim
+  absorbs it with SLVT swaps on the trunk (``clk_trunk_l2_1``,
+  ``clk_trunk_tap_2``).
+* The round's log counts one marker in the database's DRC category,
+  while the router's report of the round is empty. Sign-off's routing and
+  drc checks have not run on T9.
+* No whole ``signoff run`` of the top was made on T9.
