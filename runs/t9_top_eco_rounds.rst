@@ -134,10 +134,13 @@ route 1,521 s).
        corners, placement, structure and equiv checks alone (``--only``,
        six cores) was stopped unfinished at the landing. Equiv, structure
        and placement passed. Its timing reports that had been written (func
-       at SS and TT, shift at SS and FF) were read: no setup, hold or slew
-       violation; worst slew 305.6 ps at SS (``place7492/A``, func) and
-       279.5 ps at FF (shift). Func at FF and shift at TT had not been
-       timed; no verdict of slack, clocks, electrical or routing
+       at SS, TT and FF, shift at SS and FF) were read: no setup, hold or
+       slew violation; clk_core hold +1.2 ps at FF (func); worst slew
+       305.6 ps at SS (``place7492/A``, func) and 279.5 ps at FF. Slack
+       (42 of 43 items), electrical (13 of 14), parasitics and corners
+       had ended: their only failed items say that nothing fails under
+       the pending rows of T8's misses, which the run read at its start
+       and which are now removed. Clocks and routing had not ended
 
 .. image:: ple_top_clock_trunk_t9.png
    :alt: ple_top clock trunk of run T9: clk_core in red, the channel clocks in blue
