@@ -515,8 +515,10 @@ Concurrent events
      - Outcome
    * - ``RATE_REQ`` written close to a commit.
      - Refused if the access comes before the commit edge, else accepted. The
-       order is free, and ``STATUS`` bit 0 and ``RATE_REQ`` bit 31 show the
-       outcome.
+       order is free. The write returns ``RATE_REQ`` bit 31 in ``reg_rdata``
+       as 1 if it was refused and 0 if it was accepted, and a refusal also sets
+       ``STATUS`` bit 0. A later read of bit 31 does not tell, because an
+       accepted change can commit before that read.
    * - A rate commit while descriptors are queued in a lane.
      - Those taken before the commit, or in the lane's cycle of the commit,
        keep their layout. The others are laid out again. Which is which is
@@ -527,11 +529,26 @@ Concurrent events
      - It counts as done from then on.
    * - A lane is returned to service while a change is pending.
      - It has no notes and counts as done.
+   * - ``chan_ready[i]`` stays low, or lane i waits for the beats of a sector
+       that it has taken, while a change is pending.
+     - The change stays pending, because lane i reports done only once every
+       sector that it had taken when its noted stripes completed has left its
+       ring. The other lanes run on.
+   * - ``rst_core_n`` asserts while a change is pending.
+     - The change is dropped. ``stat_rate_pending`` is low and ``RATE_TABLE``
+       reads 0xE4 after the reset.
    * - A descriptor and a sector beat for one lane arrive at the same edge.
      - Each is accepted as its ready output says. Their paths are
        independent.
-   * - A descriptor for lane i is accepted in the cycle its gate closes.
+   * - A descriptor or sector beat for lane i is accepted in the cycle its
+       gate closes.
      - The gate opens again, and the wake rule holds from that cycle.
+   * - A slot of the top's buffer for lane i frees at the edge at which a
+       transfer for lane i is accepted.
+     - ``stat_lane_ready[i]`` (or ``stat_desc_ready[i]``) registered at that
+       edge counts the transfer. The freed slot counts from the next edge, so
+       the status can stay low one cycle longer than the room requires, but
+       never rises early.
    * - Lane i is reset while the other lanes run.
      - The other lanes run on. A transfer for lane i already in an ingress
        stage holds that stream until lane i's reset ends, and is then
@@ -540,6 +557,26 @@ Concurrent events
      - If the channel reset still holds when the core reset ends, lane i comes
        back in service with ``FLUSH`` bit i at 0. If not, lane i is in
        service too, because the core reset clears ``FLUSH``.
+   * - ``rst_ch_n[i]`` asserts as the core reset ends.
+     - A channel reset that asserts before the third ``clk_core`` edge after
+       ``rst_core_n`` rises is taken as part of the core reset. One that
+       asserts after the fourth edge sets ``FLUSH`` bit i as usual. Between
+       the two edges the order is free, and ``FLUSH`` bit i shows the outcome.
+   * - A transfer is presented in the first cycle in which ``s_axis_tready``
+       or ``desc_ready`` is high after a core reset.
+     - It is accepted and waits in the ingress stage until its lane has left
+       reset, a few cycles later (or, while ``rst_ch_n[i]`` still holds,
+       until that reset ends). It then goes to the lane. Nothing is discarded,
+       because the core reset leaves every lane in service.
+   * - A register access is made in the first core cycle after a core reset.
+     - It sees the reset values. ``LANE_STATE`` reads 0x00FF_FF00, because
+       the top still sees every lane in reset and none idle.
+   * - ``ch_clk[i]`` is stopped while a reset of lane i is asserted.
+     - Lane i stays in reset, with ``LANE_STATE`` bit 16+i at 1, until
+       ``ch_clk[i]`` has run for a few cycles, because each side of the lane
+       leaves reset only after it has seen the other side in reset. The top
+       and the other lanes are not held, but a transfer for lane i in an
+       ingress stage holds that stream meanwhile.
    * - ``rst_core_n`` asserts during a register access.
      - An acknowledge already given stays, and the access completes. An access
        not yet made is made after the reset.
@@ -548,7 +585,13 @@ Concurrent events
        ``reg_ack`` stays low, and a new access after the release waits until
        the core has dropped its acknowledge.
    * - ``FLUSH`` bit i written while lane i is still in reset.
-     - No effect. The bit stays set.
+     - No effect. The bit stays set. The top counts lane i as in reset while
+       ``LANE_STATE`` bit 16+i is 1, which lasts until the sixth or seventh
+       ``clk_core`` edge after ``rst_ch_n[i]`` rises.
+   * - ``FLUSH`` bit i written 1 as a new reset of lane i begins.
+     - The bit ends set in either order, because the reset sets it, the set
+       wins over a clear in the same cycle, and a write during the reset has
+       no effect.
    * - ``FLUSH`` bit i written while transfers for lane i arrive.
      - Each is discarded or delivered, and the order is free. Firmware holds
        lane i's traffic from before the write until ``reg_ack``.
@@ -560,6 +603,11 @@ Concurrent events
      - The bit stays set.
    * - A register is read in the cycle it changes.
      - The read returns the value from before the change.
+   * - The ring of lane i runs empty in the middle of a sector, for instance
+       while the host holds back the sector's beats.
+     - ``chan_valid[i]`` falls between two words of the sector and rises again
+       once the next word has been written. No word of another sector comes
+       between them, and ``chan_first`` and ``chan_last`` still mark the ends.
    * - A ring word is written and read at once.
      - Cannot happen. The drain reads a word only after the write pointer that
        covers it has crossed, and the write side writes a word again only after
