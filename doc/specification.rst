@@ -7,8 +7,8 @@ record and CRC into the codeword payloads of a four-plane flash stripe at the
 code rate of its die's wear class, and hands the laid-out words to eight flash
 channels. It is built in ASAP7 for a 1.125 GHz core clock as eight copies of one
 hardened lane (``ple_lane``, instances ``u_lane0`` to ``u_lane7``) under a top
-level (``ple_top``). Once routed it has 258,561 cells and 32 SRAMs in all
-(runs R6 and T6, with 26,909 cells in each lane and 43,289 at the top), against
+level (``ple_top``). Once routed it has 258,354 cells and 32 SRAMs in all
+(runs R6 and T9, with 26,909 cells in each lane and 43,082 at the top), against
 about 207,000 cells planned. What is seen at the ports and registers is given in
 the *Erigeron-PLE interface*, and what the chip needs to place and connect it in
 the *Erigeron-PLE integration notes*.
@@ -437,9 +437,8 @@ bits of descriptors, whose lane field is not kept. These 12,232 flops alone
 are close to the plan's estimate of 15,000 cells for the whole top, and each
 gearbox also reads its 20 words through a 64-bit AND-OR multiplexer. The top
 therefore came out at 29,376 cells at synthesis (P1) against that estimate,
-within the limit of 30,000, and at 43,289 cells once routed with the clock
-trunk, its taps, the buffers of nets over 150 um and the hold buffers (T6,
-against 39,854 in T4). The parts below are counted by module in the synthesis
+within the limit of 30,000, and at 43,082 cells once routed with the clock
+trunk, its taps, the buffers of nets over 150 um and the hold buffers (T9). The parts below are counted by module in the synthesis
 of T4, before flattening.
 
 ================================================  ===========================
@@ -682,20 +681,20 @@ arrival of the taps.
 =======================================  ==============================  ==============================
 Point (SS)                               Plan                            Measured
 =======================================  ==============================  ==============================
-Trunk taps and regional gate clock pins  about 200 ps                    177.4 to 192.3 ps (T6)
-Through the gate                         about 40 ps                     29.5 to 35.3 ps (T4)
-Gate to lane pin, with padding           about 95 ps, lane pin near      lane pins 319.2 to 323.7 ps
-                                         335 ps                          (T6+R6)
-Inside the lane                          about 200 ps, flops near        flops 513.2 to 583.3 ps
-                                         535 ps                          (T6+R6)
-SRAM write clocks                        padded to about 535 ps          504.5 to 529.1 ps (T6+R6)
-Top flops                                padded to about 535 ps          486.1 to 547.6 ps (T6+R6)
+Trunk taps and regional gate clock pins  about 200 ps                    204.3 to 217.3 ps (T9+R6)
+Through the gate                         about 40 ps                     20.5 to 25.1 ps (T9+R6)
+Gate to lane pin, with padding           about 95 ps, lane pin near      lane pins 318.4 to 327.0 ps
+                                         335 ps                          (T9+R6)
+Inside the lane                          about 200 ps, flops near        flops 511.2 to 585.2 ps
+                                         535 ps                          (T9+R6)
+SRAM write clocks                        padded to about 535 ps          507.9 to 521.1 ps (T9+R6)
+Top flops                                padded to about 535 ps          499.5 to 559.5 ps (T9+R6)
 =======================================  ==============================  ==============================
 
 The tree inside the lane came out deeper than planned, and the lane pins
-therefore sit earlier. T6+R6 is the flat timing of top run T6 with the netlist
-and parasitics of lane run R6 (``runs/clock_report_t6.txt``). The skew over all
-``clk_core`` flops and macro pins is 97.2 ps.
+therefore sit earlier. T9+R6 is the flat timing of top run T9 with the netlist
+and parasitics of lane run R6 (``runs/clock_report_t9.txt``). The skew over all
+``clk_core`` flops and macro pins is 85.7 ps.
 
 The gate enable is the tightest clock-to-clock path of the top. Its flop is
 clocked at about 535 ps and the gate at about 200 ps. An enable launched at one
@@ -757,8 +756,9 @@ Floorplan
 Both outlines are computed by the flow from the cell area of the scan netlist,
 so they follow the design as it is synthesized. The plan's first estimate, a
 76 x 84 um lane and a 730 x 180 um top from 24,000 cells and about 4,700 scan
-flops a lane, was replaced at the first synthesis (run P1). The figures below
-are those of lane run R5 and top run T4.
+flops a lane, was replaced at the first synthesis (run P1). The derivation
+below uses the scan netlists of lane run R5 and top run T4, and the outlines it
+gives have not changed since.
 
 The lane has 24,720 cells and 6,402 scan flops, 4,217 um2 at the scan netlist
 (R5). We take that area 13% larger for repair, the clock tree and the hold
@@ -767,11 +767,11 @@ buffers (the plan expected 8 to 24%) and size the core for 58% after routing,
 proportion, which gives 86.2 um of width. A 0.54 um margin and a snap to the
 0.432 um site and M5 track grid make the die 87.696 um wide, and the height
 that the area then needs, snapped to two rows, is 96.120 um. The routed lane
-fills 57.2% of its core (R5).
+fills 57.5% of its core (R6).
 
 The lanes stand in a row with 10 um asked between them. Snapped to the 0.432 um
 grid, so that the lanes' pins meet the top's tracks, the pitch is 98.064 um and
-every channel is 10.368 um against the limit of 12 um (T4). The die width is
+every channel is 10.368 um against the limit of 12 um (T9). The die width is
 taken from the row with 10 um channels (771.568 um), a 25 um margin at each
 end for the edge channels and the register port, and the 1.08 um core margin,
 snapped up to the grid: 823.824 um. The snapped pitch makes the row 774.144 um
@@ -781,14 +781,14 @@ The height comes from the 52% target. The 8 lanes (8 x 8,429 um2) and 32 SRAMs
 (32 x 281 um2) take 76,423 um2, and the top's cells take 7,044 um2 at the scan
 netlist (T4), counted 13% larger. The core then needs (76,423 + 7,960) / 0.52
 = 162,275 um2, which is 197.5 um over the 821.664 um core width, and the die is
-199.800 um tall, 4.1 to 1. The routed top fills 52.5% of its core with cells,
-taps and macros (T4).
+199.800 um tall, 4.1 to 1. The routed top fills 52.7% of its core with cells,
+taps and macros (T9).
 
 From south to north the die holds the bands below, with a 1.08 um core margin
 at each edge.
 
 ================  ========================================================  ========  =================
-Band              Contents                                                  Height    y (um, T4)
+Band              Contents                                                  Height    y (um, T9)
 ================  ========================================================  ========  =================
 Port buffers      the channel pins' buffers                                 4.32 um   1.08 to 5.40
 Lane row          eight lanes in channel order, all R0, at a 98.064 um      96.12 um  5.40 to 101.52
@@ -850,9 +850,9 @@ Scan
 ----
 
 Chains are stitched by clock domain, and no chain mixes domains. A lane has
-eight ``clk_core`` chains (chains 0 to 7, 732 or 733 flops each in run R5) and
+eight ``clk_core`` chains (chains 0 to 7, 732 or 733 flops each in run R6) and
 one ``ch_clk`` chain (chain 8, 539 flops). The top adds eight ``clk_core``
-chains (1,829 or 1,830 flops each in run T4) and one ``cfg_clk`` chain (58
+chains (1,829 or 1,830 flops each in run T9) and one ``cfg_clk`` chain (58
 flops). At the top the chains of lane i are chains 9i to 9i+8, and the chains of
 the top follow them. The reset synchronizers are not scan flops and are on no
 chain. No chain ends on a synchronizer's first stage, because a scan output
