@@ -479,6 +479,12 @@ out
 
 phase lane_constraints
 
+# A script that sources this file with FLAT_LOAD_ONLY set takes the loaded
+# design from here and writes its own reports
+if {[info exists ::env(FLAT_LOAD_ONLY)] && $::env(FLAT_LOAD_ONLY)} {
+  return
+}
+
 # Path reports
 set clocks_only [expr {[info exists ::env(FLAT_CLOCKS_ONLY)] && $::env(FLAT_CLOCKS_ONLY)}]
 if {!$clocks_only} {
