@@ -8,13 +8,10 @@ eight flash channels, each on a separate ``ch_clk[i]``, from pins below its
 lane. The register port on ``cfg_clk`` enters at the west edge. What the ports
 and registers do is given in the *Erigeron-PLE interface*.
 
-The floorplan, grid, pin and clock figures in the sections below are from
-the final database of run T4 (the top on the final views of lane run R5)
-and its flat run with R5 (T4+R5). Run T5 kept the outline, pins and grid.
-"Results" gives the figures of T6 and lane run R6, with its whole sign-off
-run; "Open misses" is brought to T9 (the README's table of targets gives
-T9's figures). The lane is signed off (R6), the top is not
-(see "Open misses").
+The figures below are from the final database of top run T9 (the top on the
+final views of lane run R6) and its flat timing with R6 (T9+R6). The outline,
+pins and grid have not changed since run T4, and the positions below were read
+back from T9's database.
 
 Outline and floorplan
 ---------------------
@@ -85,7 +82,7 @@ From south to north the macro holds four bands.
      - 741.2 to 768.1
      - 754.5, 755.0
 
-The channels between lanes are 10.368 um wide (T4).
+The channels between lanes are 10.368 um wide (T9).
 
 Pins
 ----
@@ -93,7 +90,7 @@ Pins
 Signal pins sit on three edges, at least 0.5 um apart and at least 2 um from
 the corners. The east edge has no pins. North and south pins are on M3 and
 M5, west pins on M4. The positions below are pin centres in the final
-database of T4.
+database of T9.
 
 .. list-table::
    :header-rows: 1
@@ -192,36 +189,48 @@ Routing layers
      - Use inside the macro
      - Left to the chip
    * - M1 to M6
-     - the lanes (all of M1 to M6 over each lane), the top's signals from M2,
-       clock nets from M4, the grid
+     - the lanes (all of M1 to M6 over each lane), the top's signals and
+       clock nets from M2, the grid
      - nothing
    * - M7
-     - the top's signals and clock trunk over the whole die, the grid
+     - the top's signals over the whole die, the grid
      - nothing
    * - M8, M9
      - the grid only
      - the space between the straps (16.8 um of each 21.6 um)
 
-The table below gives the signal wire of T4 by layer. None is on M8 or M9,
-and the lane (R5) routes on M2 to M6.
+The table below gives the top's routed wire of T9 by layer, outside the
+lanes, read from its final database. Clock nets are the nets of the clock
+trees. None is on M8 or M9, and the lane (R6) routes on M2 to M6. Global
+routing is asked to keep the clock nets on M4 to M7, and the routed clock
+nets have almost no wire on M7 (0.2 um). The clock wire on M2 and M3 comes to about 1.7 um for each
+of the 14,713 clock pins, which is the size of a drop from M4 to a pin, but
+it was not traced net by net.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Signal wire in T4 (um)
+     - Signal nets (um)
+     - Clock nets (um)
    * - M2
-     - 133,262
+     - 104,464
+     - 11,031
    * - M3
-     - 185,023
+     - 182,222
+     - 13,991
    * - M4
-     - 126,618
+     - 189,459
+     - 15,144
    * - M5
-     - 77,076
+     - 74,927
+     - 6,752
    * - M6
-     - 121,044
+     - 155,110
+     - 1,979
    * - M7
-     - 13,435
+     - 10,069
+     - 0
 
 Over-the-macro routing on M8 and M9 has not been checked against the macro's
 grid by any run.
@@ -252,8 +261,8 @@ Clocks
 The ``clk_core`` window is where the chip's write buffer and channel
 encoders are matched. The chip must balance its ``clk_core`` sinks that
 exchange data with the macro to the pin arrival plus 480 to 595 ps at SS.
-The macro's trunk reaches the regional gate above each lane at 177 to 192 ps
-at SS (T4, T6) and pads the rest so that each register lands in the window.
+The macro's trunk reaches the regional gate above each lane at 204 to 217 ps
+at SS (T9+R6) and pads the rest so that each register lands in the window.
 In scan shift all clocks run at 100 MHz, and ``scan_en`` opens all regional
 gates.
 
@@ -265,25 +274,28 @@ gates.
      - FF
      - Run
    * - ``clk_core``, every flop and macro pin
-     - 486.1 to 583.3 (skew 97.2)
-     - 304.4 to 384.1 (skew 79.7)
-     - T6+R6
+     - 499.5 to 585.2 (skew 85.7)
+     - 305.3 to 386.2 (skew 80.9)
+     - T9+R6
    * - ``clk_core``, the eight lane clock pins
-     - 319.2 to 323.7 (4.5 apart)
-     - 208.8 to 216.1 (7.3 apart)
-     - T6+R6
+     - 318.4 to 327.0 (8.6 apart)
+     - 206.5 to 218.8 (12.3 apart)
+     - T9+R6
    * - ``ch_clk[i]``, lane flops and SRAM read clocks
-     - 158.9 to 198.6 (skew at most 38.3)
-     - 99.2 to 132.2 (skew at most 32.5)
-     - T6+R6
+     - 158.9 to 198.4 (skew at most 37.9)
+     - 99.2 to 132.3 (skew at most 32.1)
+     - T9+R6
    * - ``cfg_clk``, register port flops
-     - 132.4 to 156.7
-     - 90.9 to 106.7
-     - T4
+     - 54.0 to 67.5
+     - 32.5 to 40.4
+     - T9
 
 The lane pins are set last, on the extracted routed database, by threshold
-swaps in their delay chains (run T6). The figures of T6+R6 come from the
-clock report of ``scripts/flat_timing`` (``runs/clock_report_t6.txt``).
+swaps in their delay chains and, where a chain has no swap left, in the
+cells above the lane's regional gate (run T9). The figures of T9+R6 come
+from the clock report of ``scripts/flat_timing``
+(``runs/clock_report_t9.txt``), those of ``cfg_clk`` from the flow's final
+report of T9 with the top's own parasitics.
 
 Port budgets
 ------------
@@ -414,7 +426,7 @@ chains pass straight through ports 9i to 9i+8. All scan flops are
 ``SDFHx1``, which has only an inverted output. A chain of odd length therefore
 shifts out the inverse of what went in. The reset synchronizers are not scan
 flops. The shift simulation on the final netlists passed for all 81 chains
-(T6) and for the lane's 9 (R6).
+(T9) and for the lane's 9 (R6).
 
 .. list-table::
    :header-rows: 1
@@ -443,17 +455,17 @@ flops. The shift simulation on the final netlists passed for all 81 chains
      - ``clk_core``
      - 1,829
      - inverted
-     - T6
+     - T9
    * - 73, 75, 78
      - ``clk_core``
      - 1,830
      - true
-     - T6
+     - T9
    * - 80
      - ``cfg_clk``
      - 58
      - true
-     - T6
+     - T9
 
 The longest chain takes 1,830 shift cycles, 18.3 us at 100 MHz.
 
@@ -573,12 +585,16 @@ netlist comes with the lane's hand-off.
 The lane's models are tabled over data and clock slew with the derates in their
 checks (within 5 ps of flat timing in run V1). The top's models come from
 ``write_timing_model`` and take the channel outputs' arcs from the lane's
-views. Against flat timing of T6 they read setup at SS within 41 ps
-(optimistic on the ingress and descriptor inputs, pessimistic by up to 21 ps
-on the channel outputs) and hold at FF within 28 ps, as the run record
-*Hand-off views of the top against flat timing (T6)* shows. The other two
-checks read the wrong end of the channel outputs' paths: hold at SS is up to
-241 ps optimistic there and setup at FF up to 141 ps. The chip can time the
-macro from its models at SS for setup and at FF for hold with those margins,
-and should take hold at SS and setup at FF across the boundary from the
-netlists and SPEFs, as ``scripts/flat_timing`` does.
+views. ``scripts/view_check`` compares them with flat timing of the same
+database at every port (run record *Hand-off views of the top against flat
+timing (T9)*). On the data ports they read setup at SS at most 42.0 ps
+optimistic (the ingress and descriptor inputs, whose model checks carry no
+OCV) and hold at FF at most 27.6 ps optimistic. The other two checks read
+the wrong end of the channel outputs' paths: hold at SS is up to 240.9 ps
+optimistic there and setup at FF up to 140.6 ps. The reset inputs' recovery
+at SS is 50.7 to 172.3 ps optimistic, because the model's recovery arcs
+have the macro's clock insertion taken out while the resets are bounded by
+a maximum delay. The chip can time the macro from its models at SS for
+setup and at FF for hold on the data ports with margins of 45 and 30 ps,
+and should take hold at SS, setup at FF and the resets' bound across the
+boundary from the netlists and SPEFs, as ``scripts/flat_timing`` does.

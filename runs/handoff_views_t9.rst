@@ -135,7 +135,11 @@ slack. The model's arcs of ``rst_ch_n[7]`` have setup values of -69.1 ps
 to ``ch_clk[7]`` and -387.2 ps to ``clk_core``, and the model session reads
 956.0 ps on the first. In flat timing the worst path ends at the
 ``clk_core`` synchronizer ``g_channel_reset[7].u_sync`` at 783.7 ps. T6 did
-not time the resets. The miss stays open. Until the model's recovery arcs
+not time the resets. The two sessions therefore set different checks side
+by side on the resets, a maximum delay flat and recovery arcs in the model,
+and a comparison of recovery with the exceptions removed in both sessions
+(with input delays on the resets, which the SDC does not set) was not run.
+The miss stays open. Until the model's recovery arcs
 or the resets' bound are changed, the resets' bound across the top's
 boundary must be taken from flat timing. A run of the script that left the
 reset inputs out of the bar passed with identical figures for every port,

@@ -262,3 +262,15 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0 (router)
      - 
      - t9_top_eco_rounds.rst
+   * - V2
+     - 21baaf5
+     - ple_top
+     - hand-off views of T9 (with R6) against flat timing at every port,
+       ``scripts/view_check`` (FAIL on the reset inputs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff_views_t9.rst
