@@ -173,7 +173,7 @@ to these straps.
 
 The static drop limit of 3% is shared between the levels, 1% in the lane and 2%
 at the top. The drop on record is 0.19% in the lane (R6) and 1.88% at the top
-(T6), both estimates because they rest on the SRAM's typical-only model. The
+(T9, 1.85% on VSS), both estimates because they rest on the SRAM's typical-only model. The
 top's figure feeds each net along the whole length of its M9 straps, and the
 drop of the chip up to the straps therefore comes on top of it. The
 specification plans one bump pair for each lane column in each of two rows. That
@@ -364,7 +364,7 @@ including setup. Minimum delays are 0 ps. Inputs are driven by a
 
 ``scan_en`` is a constant in each mode (0 in function, 1 in shift), and the
 macro therefore does not time its transitions. All port budgets are met at SS
-and FF in the top's whole sign-off run on T6, whose slack check passes.
+and FF in the top's whole sign-off run on T9, whose slack check passes.
 
 Resets
 ------
@@ -488,17 +488,18 @@ estimates.
      - T6
    * - Static IR drop
      - 1.88% at the top, 0.19% in the lane (estimates)
-     - T6, R6
+     - T9, R6
    * - Hold at the SRAM write inputs at FF
-     - +9.0 ps at lane 2's write address (an estimate)
-     - T6+R6
+     - +14.3 ps at lane 4's write address (an estimate)
+     - T9+R6
 
 Results
 -------
 
-Top figures are from run T6 and the top's whole sign-off run on it (commit
-60d25bd), the lane's from R6, and timing across the hierarchy from flat
-timing of T6 with R6's netlist and parasitics (T6+R6).
+Top figures are from run T9 and the checks of its whole sign-off run (in
+``make signoff`` at 0a726df) that had ended when it was stopped, the
+lane's from R6 and its sign-off run, and timing across the hierarchy from
+flat timing of T9 with R6's netlist and parasitics (T9+R6).
 
 .. list-table::
    :header-rows: 1
@@ -510,31 +511,31 @@ timing of T6 with R6's netlist and parasitics (T6+R6).
    * - Outline
      - a rectangle about four times as wide as tall
      - 823.824 x 199.800 um (4.1 to 1), lane 87.696 x 96.120 um
-     - T6, R6
+     - T9, R6
    * - Utilization
      - 52% at the top, 58% in the lane
      - 52.7%, 57.5%
-     - T6, R6
+     - T9, R6
    * - Cells
      - about 15,000 at the top, 24,000 a lane
-     - top 29,376 at synthesis and 43,289 routed, lane 24,720 and 26,909
-     - P1 and T6, R6
+     - top 29,376 at synthesis and 43,082 routed, lane 24,720 and 26,909
+     - P1 and T9, R6
    * - ``clk_core`` setup at SS
      - met
-     - +1.5 ps at the top, +31.7 ps in the lane, +1.5 ps flat
-     - T6, R6, T6+R6
+     - +10.2 ps at the top, +31.7 ps in the lane, +10.2 ps flat
+     - T9, R6, T9+R6
    * - Hold at SS and FF
      - met
-     - +0.9 ps at FF at the top, +3.0 ps in the lane, +0.9 ps at FF flat
-     - T6, R6, T6+R6
+     - +1.2 ps at FF at the top, +3.0 ps in the lane, +1.2 ps at FF flat
+     - T9, R6, T9+R6
    * - Regional gate enable slack
      - met at SS and FF
-     - setup at least +304.8 ps, hold at least +212.3 ps
-     - T6+R6
+     - setup at least +300.5 ps, hold at least +202.2 ps
+     - T9+R6
    * - SLVT share
      - at most 35%
-     - 0.5% at the top, 0.7% in the lane
-     - T6, R6
+     - 0.4% at the top, 0.7% in the lane
+     - T9, R6
    * - Core flops behind a clock gate
      - at least 85%
      - 95.8% at the top, 96.0% in the lane
@@ -542,13 +543,14 @@ timing of T6 with R6's netlist and parasitics (T6+R6).
    * - Routing
      - clean
      - 0 violations from the router at both levels; sign-off drc and lvs
-       pass at both levels
-     - T6, R6
+       pass at both levels; sign-off's routing check passes in the lane
+       and marks 29 items at the top
+     - T9, R6
    * - Sign-off
      - SIGNOFF PASS at every level
-     - lane SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 28 checks pass and
-       clocks fails on clock slew at TT
-     - R6, T6
+     - lane SIGNOFF PASS (27 checks); top not signed off, 26 checks pass
+       and routing marks 29 items
+     - R6, T9
 
 Open misses
 -----------
@@ -561,13 +563,17 @@ Open misses
      - Run
      - What it means for the chip
    * - Sign-off of the top
-     - no whole sign-off run on T9, the current layout; the last whole run
-       (T6) gave SIGNOFF FAIL on the clocks check only, whose clock slew
-       at TT reads 53.365 ps against 60 on T8 (sign-off's clocks check
-       alone), and T9 keeps T8's clock tree but for 35 threshold swaps
-     - T6, T8, T9
+     - sign-off's routing check marks 29 items on 14 nets of T8's
+       detailed route (end-of-line, spacing, minimum width and corner
+       spacing on M3 to M6, most on SRAM data nets in the macro band);
+       the run was stopped before it ended
+     - T9
      - The macro is delivered from its best routed database (T9), not
        signed off.
+   * - Reset recovery in the top's Liberty views
+     - 50.7 to 172.3 ps optimistic at SS against flat timing
+     - T9
+     - The resets' bound across the boundary must be taken flat.
 
 Hand-off
 --------

@@ -842,7 +842,7 @@ than the whole of the top straps.
 Each SRAM counts 2.5 mW, which is about 3.6 mA at 0.7 V, 14 mA for each lane
 column and 114 mA for all 32. These currents rest on a typical-only SRAM model
 and are estimates. The drop itself is measured with the workload's activity.
-The top's figure on record (1.87% in run T2, an estimate) feeds each supply net
+The top's figure on record (1.88% in run T9, an estimate) feeds each supply net
 along the whole of its M9 straps, so the spread to the bump points is not in
 it yet.
 

@@ -254,12 +254,14 @@ built. Area is the standard-cell area in um2, macros excluded.
      - ple_top
      - ECO and later stages on T8's routed database and R6: trim swaps
        above the lane gates, a buffer round with a load split; to its
-       final and clock reports and flat timing
+       final and clock reports and flat timing; whole sign-off in make
+       signoff at 0a726df (26 checks pass, routing marks 29 items of T8's
+       route, stopped unfinished)
      - +10.2
      - 0
      - +1.2 (FF)
      - 0
-     - 0 (router)
+     - 0 (router); 29 marks in sign-off's routing check
      - 
      - t9_top_eco_rounds.rst
    * - V2

@@ -173,4 +173,58 @@ What T9 gained and what is left
 * The round's log counts one marker in the database's DRC category,
   while the router's report of the round is empty. Sign-off's routing and
   drc checks have not run on T9.
-* No whole ``signoff run`` of the top was made on T9.
+* The whole ``signoff run`` of the top on T9 (below) was stopped in its
+  routing check, which marks 29 items of T8's detailed route.
+
+Whole sign-off run
+------------------
+
+``make signoff`` ran from a clean checkout of commit 0a726df (build folder
+reused, every stage up to date), with the lane's and the top's ``signoff
+run --record`` on 11 cores and the project's scripts beside them. The lane
+gave SIGNOFF PASS (27 checks, the lock compared), and every project script
+passed::
+
+   RESULT scan_shift ple_top 81/81 PASS
+   RESULT flat_timing SS/func 10.2/12.9 PASS
+   RESULT flat_timing FF/func 140.8/1.2 PASS
+   RESULT floorplan_figures ple_top utilization 52.7 % (target 52 +/- 3), 7 channels 10.368 to 10.368 um (limit 12) PASS
+
+The top's run had passed 26 checks after about four hours, when this
+record was written, and the landing stopped it later::
+
+   PASS  drc          3 of 3 items passed, 5041 s
+   PASS  slack        42 of 42 items passed, 9558 s
+   PASS  clocks       16 of 16 items passed, 12296 s
+   PASS  ir           2 of 2 items passed, 13498 s
+
+Its routing check reads the routed nets back from DEF and runs the
+detailed router's ``check_drc`` over the die in five strips, on two gcell
+grids in turn. The first grid marked 29 items on 14 nets, and the second
+had added three in its first strip::
+
+   violation type: Metal Spacing  srcs: net:_24213_  bbox = (205.9560, 107.5550) - (205.9740, 107.5630) on Layer M3
+   violation type: Lef58EolKeepOut  srcs: net:g_lane\[3\].g_bank\[0\].u_bank.wdata\[39\]  bbox = (358.9200, 118.6250) - ...
+   violation type: Corner Spacing  srcs: net:net9706 net:net9697  bbox = (664.8300, 146.6690) - ...
+
+Most are end-of-line and spacing marks a few nm long on SRAM data nets in
+the macro band, and three are same-net spacing marks on M3 at x 205.956
+um. One strip took 2.5 h. The detailed router's own report of T8's route
+was empty. We ran the same ``check_drc`` on five boxes round the marks of
+strips 2 to 5, on T8's final database and on T9's:
+
+======  ==================  ===========  ===========
+Box     Where (um)          T8 marks     T9 marks
+======  ==================  ===========  ===========
+a       200-212, 100-135    14           14
+b       355-362, 115-122    3            3
+c       508-515, 150-157    4            4
+d       644-651, 110-118    5            5
+e       661-668, 143-150    1            1
+======  ==================  ===========  ===========
+
+The marks therefore come from T8's detailed route and not from T9's ECO.
+Why the router's own final check does not report them was not found. The
+levels, goals and record checks had not run, so the top's figures in
+``runs/signoff.csv`` are still T6's. The miss stands in
+``signoff/pending``.
