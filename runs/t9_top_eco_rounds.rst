@@ -224,7 +224,18 @@ e       661-668, 143-150    1            1
 ======  ==================  ===========  ===========
 
 The marks therefore come from T8's detailed route and not from T9's ECO.
-Why the router's own final check does not report them was not found. The
+Why the router's own final check does not report them was not found.
+
+As a trial, we destroyed the wires of six of the marked nets on T9's final
+database and routed them again (incremental global route, then the
+detailed router on 8 threads, 1,790 s, which ended with no marker of its
+own). ``check_drc`` then found box e clean and box a down from 14 to 9
+marks. The marks of ``net6525`` and the corner spacing of ``net9697`` and
+``net9706`` were gone, but those of ``_24213_``, ``_25670_`` and
+``net9245`` were back at the very same coordinates. They therefore sit at
+fixed geometry, a pin or its access via, and not in the routed wire. The
+SRAM data nets were not in the trial, because their escaped names were
+not found in the list given to the script. The
 levels, goals and record checks had not run, so the top's figures in
 ``runs/signoff.csv`` are still T6's. The miss stands in
 ``signoff/pending``.
