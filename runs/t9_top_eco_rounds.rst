@@ -232,8 +232,10 @@ detailed router on 8 threads, 1,790 s, which ended with no marker of its
 own). ``check_drc`` then found box e clean and box a down from 14 to 9
 marks. The marks of ``net6525`` and the corner spacing of ``net9697`` and
 ``net9706`` were gone, but those of ``_24213_``, ``_25670_`` and
-``net9245`` were back at the very same coordinates. They therefore sit at
-fixed geometry, a pin or its access via, and not in the routed wire. The
+``net9245`` were back at the very same coordinates. They therefore
+probably sit at fixed geometry (a pin, its access via or an obstruction)
+rather than in the routed wire, but the shapes under them were not
+queried. The
 SRAM data nets were not in the trial, because their escaped names were
 not found in the list given to the script. The
 levels, goals and record checks had not run, so the top's figures in
