@@ -496,9 +496,8 @@ estimates.
 Results
 -------
 
-Top figures are from run T9 and the checks of its whole sign-off run (in
-``make signoff`` at 0a726df) that had ended when it was stopped, the
-lane's from R6 and its sign-off run, and timing across the hierarchy from
+Top figures are from run T9 and its whole sign-off run (in ``make
+signoff`` at 0a726df), the lane's from R6 and its sign-off run, and timing across the hierarchy from
 flat timing of T9 with R6's netlist and parasitics (T9+R6).
 
 .. list-table::
@@ -542,14 +541,12 @@ flat timing of T9 with R6's netlist and parasitics (T9+R6).
      - synthesis, unchanged since T4 and R5
    * - Routing
      - clean
-     - 0 violations from the router at both levels; sign-off drc and lvs
-       pass at both levels; sign-off's routing check passes in the lane
-       and marks 29 items at the top
+     - 0 violations from the router at both levels; sign-off's routing,
+       drc and lvs checks pass at both levels
      - T9, R6
    * - Sign-off
      - SIGNOFF PASS at every level
-     - lane SIGNOFF PASS (27 checks); top not signed off, 26 checks pass
-       and routing marks 29 items
+     - lane SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks)
      - R6, T9
 
 Open misses
@@ -562,14 +559,6 @@ Open misses
      - Figure
      - Run
      - What it means for the chip
-   * - Sign-off of the top
-     - sign-off's routing check marks 29 items on 14 nets of T8's
-       detailed route (end-of-line, spacing, minimum width and corner
-       spacing on M3 to M6, most on SRAM data nets in the macro band);
-       the run was stopped before it ended
-     - T9
-     - The macro is delivered from its best routed database (T9), not
-       signed off.
    * - Reset recovery in the top's Liberty views
      - 50.7 to 172.3 ps optimistic at SS against flat timing
      - T9

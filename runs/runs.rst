@@ -255,14 +255,13 @@ built. Area is the standard-cell area in um2, macros excluded.
      - ECO and later stages on T8's routed database and R6: trim swaps
        above the lane gates, a buffer round with a load split; to its
        final and clock reports and flat timing; whole sign-off in make
-       signoff at 0a726df (26 checks pass, routing marks 29 items of T8's
-       route, stopped unfinished)
+       signoff at 0a726df: SIGNOFF PASS (29 checks)
      - +10.2
      - 0
      - +1.2 (FF)
      - 0
-     - 0 (router); 29 marks in sign-off's routing check
-     - 
+     - 0 (router and sign-off's routing check)
+     - 8,536.5
      - t9_top_eco_rounds.rst
    * - V2
      - 21baaf5

@@ -171,10 +171,10 @@ What T9 gained and what is left
   absorbs it with SLVT swaps on the trunk (``clk_trunk_l2_1``,
   ``clk_trunk_tap_2``).
 * The round's log counts one marker in the database's DRC category,
-  while the router's report of the round is empty. Sign-off's routing and
-  drc checks have not run on T9.
-* The whole ``signoff run`` of the top on T9 (below) was stopped in its
-  routing check, which marks 29 items of T8's detailed route.
+  while the router's report of the round is empty. Sign-off's routing
+  check finds no rule violation on T9 (below).
+* The whole ``signoff run`` of the top on T9 in ``make signoff`` at
+  0a726df gives SIGNOFF PASS (below).
 
 Whole sign-off run
 ------------------
@@ -190,28 +190,39 @@ passed::
    RESULT flat_timing FF/func 140.8/1.2 PASS
    RESULT floorplan_figures ple_top utilization 52.7 % (target 52 +/- 3), 7 channels 10.368 to 10.368 um (limit 12) PASS
 
-The top's run had passed 26 checks after about four hours, when this
-record was written, and the landing stopped it later::
+The top's run ended after 14,072 s (3 h 55 min) with SIGNOFF PASS: 29
+checks passed, and frozen, antenna, rebuilt, faults and record (written,
+not compared) had nothing to judge::
 
    PASS  drc          3 of 3 items passed, 5041 s
    PASS  slack        42 of 42 items passed, 9558 s
    PASS  clocks       16 of 16 items passed, 12296 s
    PASS  ir           2 of 2 items passed, 13498 s
+   PASS  routing      5 of 5 items passed, 14072 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS ple_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its routing check reads the routed nets back from DEF and runs the
-detailed router's ``check_drc`` over the die in five strips, on two gcell
-grids in turn. The first grid marked 29 items on 14 nets, and the second
-had added three in its first strip::
+Its figures went to ``runs/signoff.csv`` (setup +10.2 ps, hold +1.2 ps,
+power 226.7 mW, an estimate, 765,148 um of signal wire). An earlier version
+of this record said that the top's run had been stopped in its routing
+check; that was wrong, and the run's log shows that it had ended. The
+work on the routing marks below is kept as it was done, with what it was
+worth.
+
+The routing check reads the routed nets back from DEF and runs the
+detailed router's ``check_drc`` over the die in strips, on gcell grids of
+two sizes (17 and 21 tracks) in turn. Its raw reports held 29 marks on the
+first grid and 25 on the second. The check's own description says that a
+bare ``check_drc`` reports false markers at its tiles' edges and that it
+leaves those out; it left out all of them and judged 0 rule violations,
+0 opens and 0 shorts. A first-grid mark, for instance::
 
    violation type: Metal Spacing  srcs: net:_24213_  bbox = (205.9560, 107.5550) - (205.9740, 107.5630) on Layer M3
-   violation type: Lef58EolKeepOut  srcs: net:g_lane\[3\].g_bank\[0\].u_bank.wdata\[39\]  bbox = (358.9200, 118.6250) - ...
-   violation type: Corner Spacing  srcs: net:net9706 net:net9697  bbox = (664.8300, 146.6690) - ...
 
-Most are end-of-line and spacing marks a few nm long on SRAM data nets in
-the macro band, and three are same-net spacing marks on M3 at x 205.956
-um. One strip took 2.5 h. The detailed router's own report of T8's route
-was empty. We ran the same ``check_drc`` on five boxes round the marks of
-strips 2 to 5, on T8's final database and on T9's:
+While the run was still going, the first grid's marks were taken for
+real ones, and the same ``check_drc`` ran on five boxes round them, on the gcell grid of the first tiling, on T8's final
+database and on T9's:
 
 ======  ==================  ===========  ===========
 Box     Where (um)          T8 marks     T9 marks
@@ -223,21 +234,12 @@ d       644-651, 110-118    5            5
 e       661-668, 143-150    1            1
 ======  ==================  ===========  ===========
 
-The marks therefore come from T8's detailed route and not from T9's ECO.
-Why the router's own final check does not report them was not found.
-
-As a trial, we destroyed the wires of six of the marked nets on T9's final
-database and routed them again (incremental global route, then the
-detailed router on 8 threads, 1,790 s, which ended with no marker of its
-own). ``check_drc`` then found box e clean and box a down from 14 to 9
-marks. The marks of ``net6525`` and the corner spacing of ``net9697`` and
-``net9706`` were gone, but those of ``_24213_``, ``_25670_`` and
-``net9245`` were back at the very same coordinates. They therefore
-probably sit at fixed geometry (a pin, its access via or an obstruction)
-rather than in the routed wire, but the shapes under them were not
-queried. The
-SRAM data nets were not in the trial, because their escaped names were
-not found in the list given to the script. The
-levels, goals and record checks had not run, so the top's figures in
-``runs/signoff.csv`` are still T6's. The miss stands in
-``signoff/pending``.
+As a trial, the wires of six of the marked nets on a copy of T9's final
+database were destroyed and routed again (incremental global route, then
+the detailed router on 8 threads, 1,790 s, which ended with no marker of
+its own). ``check_drc`` then found box e clean and box a down from 14 to 9
+marks; those of ``_24213_``, ``_25670_`` and ``net9245`` came back at the
+same coordinates. Both boxes were drawn on one grid only, so they show
+the same tile-edge marks that the sign-off check leaves out, and the
+trial's reading of them (marks at fixed geometry) is withdrawn. The
+trial's database was not used further; T9's final database is unchanged.
