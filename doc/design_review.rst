@@ -106,9 +106,9 @@ Review of the plan
      - The lane is planned at about 76 x 84 um, the lane pitch at about 86 um and
        the top at about 730 x 180 um, all to be set again from the first
        synthesis.
-     - run P1, the first synthesis and placement of both levels: the lane came
-       out at 87.7 x 96.1 um (52.7% placed), the pitch at 97.9 um and the top
-       at 823.8 x 199.8 um
+     - run P1, the first synthesis and placement of both levels, in which the
+       lane came out at 87.7 x 96.1 um (52.7% placed), the pitch at 97.9 um
+       and the top at 823.8 x 199.8 um
    * - 9
      - A tag carries die, codeword, word, rate and keep edges but no length, so
        the drain can't tell a 67-word sector from a 515-word one and tags the
@@ -138,24 +138,27 @@ until the named runs confirm them.
    * - Regional gate enable, setup slack at SS (derived in the specification,
        section "Clock plan")
      - about 360 ps
-     - 301.6 to 367.0 ps, flat and extracted (top run T4 with lane run R5)
+     - 301.6 to 367.0 ps, flat and extracted (top run T4 with lane run R5),
+       and at least +300.5 ps in the final top (T9 with R6)
    * - Regional gate enable, hold slack at FF
      - about 190 ps
-     - 210.9 to 247.0 ps, flat and extracted (T4 with R5)
+     - 210.9 to 247.0 ps, flat and extracted (T4 with R5), and at least
+       +202.2 ps in the final top (T9 with R6)
    * - SRAM write path, hold repair
      - about one hold buffer per SRAM input
      - placement, clock tree and hold repair of the top
    * - Running-offset loop of the layout unit at SS
      - about 490 ps
-     - run P1: the loop is the lane's worst path, 22 gates and 751 ps of
-       arrival after placement, with +28.3 ps of slack
+     - run P1, in which the loop is the lane's worst path after placement
+       (22 gates and 751 ps of arrival, with +28.3 ps of slack)
    * - 64-bit CRC update of the aligner at SS
      - about 450 ps
      - first synthesis of the lane
    * - ``clk_core`` insertion window of 480 to 595 ps
      - met only at SS, where the plan places it
      - 478.1 to 551.6 ps at SS, 1.9 ps under the floor at lanes 0 and 3, and
-       311.2 to 361.7 ps at FF, flat and extracted (T4 with R5)
+       311.2 to 361.7 ps at FF, flat and extracted (T4 with R5). The final top
+       reads 499.5 to 585.2 ps at SS (T9 with R6, see L3).
 
 Second review
 -------------
@@ -218,10 +221,9 @@ Layout findings
 ---------------
 
 A read of the first full pass (lane run R5, top run T4) found four places
-where the layout, rather than the plan's logic, set the result (L1 to L4);
-the runs that followed found three more (L5 to L7). Each fix
-changes how the design is laid out, and the last column names the run that
-shows it.
+where the layout, rather than the plan's logic, set the result (L1 to L4).
+The runs that followed found three more (L5 to L7). Each fix changes how the
+design is laid out, and the last column names the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +264,9 @@ shows it.
      - medium
      - The balance reads the lane's insertion range from its timing view.
        The top's registers aim low in the window (510 ps, 518 ps from run
-       T8, see L7), and each lane
-       pin is set so that the lane's earliest flop follows its launching
-       registers while its latest stays under 590 ps.
+       T8, see L7), and each lane pin is set so that the lane's earliest
+       flop follows its launching registers while its latest stays under
+       590 ps.
      - top run T5
    * - L4
      - The lane's timing view read the beats into the lane 66 ps more

@@ -173,11 +173,11 @@ to these straps.
 
 The static drop limit of 3% is shared between the levels, 1% in the lane and 2%
 at the top. The drop on record is 0.19% in the lane (R6) and 1.88% at the top
-(T9, 1.85% on VSS), both estimates because they rest on the SRAM's typical-only model. The
-top's figure feeds each net along the whole length of its M9 straps, and the
-drop of the chip up to the straps therefore comes on top of it. The
-specification plans one bump pair for each lane column in each of two rows. That
-spread has not been analysed.
+(T9, 1.85% on VSS), both estimates because they rest on the SRAM's typical-only
+model. The top's figure feeds each net along the whole length of its M9 straps,
+and the drop of the chip up to the straps therefore comes on top of it. The
+specification plans one bump pair for each lane column in each of two rows.
+That spread has not been analysed.
 
 Routing layers
 --------------
@@ -199,13 +199,13 @@ Routing layers
      - the grid only
      - the space between the straps (16.8 um of each 21.6 um)
 
-The table below gives the top's routed wire of T9 by layer, outside the
-lanes, read from its final database. Clock nets are the nets of the clock
-trees. None is on M8 or M9, and the lane (R6) routes on M2 to M6. Global
-routing is asked to keep the clock nets on M4 to M7, and the routed clock
-nets have almost no wire on M7 (0.2 um). The clock wire on M2 and M3 comes to about 1.7 um for each
-of the 14,713 clock pins, which is the size of a drop from M4 to a pin, but
-it was not traced net by net.
+The table below gives the top's routed wire of T9 by layer, outside the lanes,
+read from its final database. Clock nets are the nets of the clock trees. None
+is on M8 or M9, and the lane (R6) routes on M2 to M6. Global routing is asked
+to keep the clock nets on M4 to M7, and the routed clock nets have almost no
+wire on M7 (0.2 um). The clock wire on M2 and M3 comes to about 1.7 um for each
+of the 14,713 clock pins, which is the size of a drop from M4 to a pin, but it
+was not traced net by net.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +484,8 @@ estimates.
      - Value
      - Run
    * - Power of the macro with its eight lanes
-     - 226.4 mW (an estimate)
-     - T6
+     - 226.7 mW (an estimate)
+     - T9 (sign-off run in ``make signoff`` at 0a726df)
    * - Static IR drop
      - 1.88% at the top, 0.19% in the lane (estimates)
      - T9, R6
@@ -497,8 +497,9 @@ Results
 -------
 
 Top figures are from run T9 and its whole sign-off run (in ``make
-signoff`` at 0a726df), the lane's from R6 and its sign-off run, and timing across the hierarchy from
-flat timing of T9 with R6's netlist and parasitics (T9+R6).
+signoff`` at 0a726df), the lane's from R6 and its sign-off run, and timing
+across the hierarchy from flat timing of T9 with R6's netlist and parasitics
+(T9+R6).
 
 .. list-table::
    :header-rows: 1
@@ -541,12 +542,12 @@ flat timing of T9 with R6's netlist and parasitics (T9+R6).
      - synthesis, unchanged since T4 and R5
    * - Routing
      - clean
-     - 0 violations from the router at both levels; sign-off's routing,
-       drc and lvs checks pass at both levels
+     - The router reports 0 violations at both levels, and sign-off's
+       routing, drc and lvs checks pass at both levels.
      - T9, R6
    * - Sign-off
      - SIGNOFF PASS at every level
-     - lane SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks)
+     - lane SIGNOFF PASS (27 checks), top SIGNOFF PASS (29 checks)
      - R6, T9
 
 Open misses
@@ -571,7 +572,8 @@ Hand-off
 extracted SPEF (one set of extraction rules serves SS and FF, and the file is
 copied once for each), the SDC of both modes (``func`` and ``shift``), and the
 level's LEF abstract and Liberty models at SS, FF and TT, each model written in
-a session with one corner loaded, from the functional SDC without driving cells.
+a run of the timing tool with one corner loaded, from the functional SDC
+without driving cells.
 The top's GDS holds the layout of the lanes. The ``fakeregfile_128x64`` of the
 kit has no layout. The 32 SRAMs are therefore empty cells in the GDS, and the
 chip supplies their layout. The top's netlist instantiates ``ple_lane``, whose
@@ -585,8 +587,8 @@ database at every port (run record *Hand-off views of the top against flat
 timing (T9)*). On the data ports they read setup at SS at most 42.0 ps
 optimistic (the ingress and descriptor inputs, whose model checks carry no
 OCV) and hold at FF at most 27.6 ps optimistic. The other two checks read
-the wrong end of the channel outputs' paths: hold at SS is up to 240.9 ps
-optimistic there and setup at FF up to 140.6 ps. The reset inputs' recovery
+the wrong end of the channel outputs' paths. There hold at SS is up to
+240.9 ps optimistic and setup at FF up to 140.6 ps. The reset inputs' recovery
 at SS is 50.7 to 172.3 ps optimistic, because the model's recovery arcs
 have the macro's clock insertion taken out while the resets are bounded by
 a maximum delay. The chip can time the macro from its models at SS for

@@ -102,7 +102,8 @@ Clocks and resets
    * - ``clk_core``
      - Core clock, 1.125 GHz (0.888 ns).
    * - ``ch_clk[7:0]``
-     - Channel clock of lane i, 450 MHz (2.222 ns), asynchronous to all other clocks.
+     - Channel clock of lane i, 450 MHz (2.222 ns), asynchronous to all
+       other clocks.
    * - ``cfg_clk``
      - Register port clock, 100 MHz (10 ns), asynchronous.
    * - ``rst_core_n``
@@ -349,10 +350,10 @@ Channel outputs (``chan_``)
 
 The engine drives eight 64-bit valid/ready channels. Channel i is on
 ``ch_clk[i]`` and uses bits ``[i*W +: W]`` of each vector of width 8W. A beat
-transfers when ``chan_valid[i]`` and ``chan_ready[i]`` are both high at a rising
-edge of ``ch_clk[i]``. ``chan_valid`` stays high, with all fields unchanged, until the
-beat transfers or a reset of the lane begins. A reset withdraws the beat and
-cuts the sector short.
+transfers when ``chan_valid[i]`` and ``chan_ready[i]`` are both high at a
+rising edge of ``ch_clk[i]``. ``chan_valid`` stays high, with all fields
+unchanged, until the beat transfers or a reset of the lane begins. A reset
+withdraws the beat and cuts the sector short.
 
 Each sector leaves its lane as one burst of ring words, 67 for 512 bytes and
 515 for 4 KiB, in descriptor order. Word k of the burst carries bytes
@@ -399,13 +400,13 @@ codeword 15 comes codeword 0 of the die's next stripe, at that stripe's rate.
 Register port (``reg_``)
 ------------------------
 
-The register port is a four-phase request and acknowledge on ``cfg_clk``.
-The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises
+The register port is a four-phase request and acknowledge on ``cfg_clk``. The
+host drives ``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises
 ``reg_req`` and holds all four until it sees ``reg_ack`` high. The host then
-lowers ``reg_req``, and ``reg_ack`` falls two ``cfg_clk`` edges after the edge that
-samples ``reg_req`` low. A new request may start once ``reg_ack`` is low.
-``reg_rdata`` is valid while ``reg_ack`` is high and keeps its value until
-the next access or ``rst_cfg_n``.
+lowers ``reg_req``, and ``reg_ack`` falls two ``cfg_clk`` edges after the edge
+that samples ``reg_req`` low. A new request may start once ``reg_ack`` is low.
+``reg_rdata`` is valid while ``reg_ack`` is high and keeps its value until the
+next access or ``rst_cfg_n``.
 
 An access takes effect in the core domain once, in one core cycle between the
 rise of ``reg_req`` and the rise of ``reg_ack``. One that arrives during a core

@@ -438,8 +438,9 @@ are close to the plan's estimate of 15,000 cells for the whole top, and each
 gearbox also reads its 20 words through a 64-bit AND-OR multiplexer. The top
 therefore came out at 29,376 cells at synthesis (P1) against that estimate,
 within the limit of 30,000, and at 43,082 cells once routed with the clock
-trunk, its taps, the buffers of nets over 150 um and the hold buffers (T9). The parts below are counted by module in the synthesis
-of T4, before flattening.
+trunk, its taps, the buffers of nets over 150 um and the hold buffers (T9).
+The parts below are counted by module in the synthesis of T4, before
+flattening.
 
 ================================================  ===========================
 Part                                              Cells (T4 synthesis)
@@ -715,11 +716,15 @@ Setup slack                                                about 360
 
 At FF the same path has about 190 ps of hold slack, because the launching clock
 is the later one. The clock report gives each gate enable's slack at both
-corners and the latency at each lane clock pin.
+corners and the latency at each lane clock pin. In the final top (T9+R6)
+every enable has at least +300.5 ps of setup slack at SS and +202.2 ps of
+hold slack at FF.
 
 The SRAM write path starts at a lane flop near 535 ps and ends at a macro clock
 near 535 ps over a short wire. Hold therefore governs it. About one hold
-buffer per SRAM write input is expected, and the macro band leaves room for them.
+buffer per SRAM write input is expected, and the macro band leaves room for
+them. In the final top the worst hold across a lane boundary is +14.3 ps at
+FF, at lane 4's SRAM write address (T9+R6, an estimate).
 
 Each ``ch_clk[i]`` enters at the south edge beside lane i. It feeds the lane's
 ``ch_clk`` pin and, up the channel west of the lane through three repeaters, the
@@ -773,10 +778,11 @@ The lanes stand in a row with 10 um asked between them. Snapped to the 0.432 um
 grid, so that the lanes' pins meet the top's tracks, the pitch is 98.064 um and
 every channel is 10.368 um against the limit of 12 um (T9). The die width is
 taken from the row with 10 um channels (771.568 um), a 25 um margin at each
-end for the edge channels and the register port, and the 1.08 um core margin,
-snapped up to the grid: 823.824 um. The snapped pitch makes the row 774.144 um
-wide, which leaves 23.976 um at the west end of the core and 23.544 um at the
-east end.
+end for the edge channels and the register port, and the 1.08 um core margin.
+Snapped up to the grid, that gives 823.824 um. The snapped pitch makes the row
+774.144 um wide, which leaves 23.976 um at the west end of the core and
+23.544 um at the east end.
+
 The height comes from the 52% target. The 8 lanes (8 x 8,429 um2) and 32 SRAMs
 (32 x 281 um2) take 76,423 um2, and the top's cells take 7,044 um2 at the scan
 netlist (T4), counted 13% larger. The core then needs (76,423 + 7,960) / 0.52
@@ -801,8 +807,8 @@ Top logic         ingress and descriptor router at the centre, gearbox i    59.2
                   root, register port at the west end
 ================  ========================================================  ========  =================
 
-The lane row, the macro band and the top logic are 2.16 um apart. The top-logic band is as tall as the utilization
-target asks, and at least 30 um.
+The lane row, the macro band and the top logic are 2.16 um apart. The
+top-logic band is as tall as the utilization target asks, and at least 30 um.
 
 Data flows from north to south. Beats and descriptors leave each gearbox through
 the routing channel of the macro band, enter the lane's north edge, go out again
@@ -842,9 +848,10 @@ than the whole of the top straps.
 Each SRAM counts 2.5 mW, which is about 3.6 mA at 0.7 V, 14 mA for each lane
 column and 114 mA for all 32. These currents rest on a typical-only SRAM model
 and are estimates. The drop itself is measured with the workload's activity.
-The top's figure on record (1.88% in run T9, an estimate) feeds each supply net
-along the whole of its M9 straps, so the spread to the bump points is not in
-it yet.
+The top's drop on record is 1.88% on VDD and 1.85% on VSS in the sign-off run
+of T9 (estimates). Its analysis feeds each supply net along the whole of its M9
+straps, and the spread from the bump points to the straps is therefore not in
+it.
 
 Scan
 ----
