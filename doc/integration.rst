@@ -205,10 +205,10 @@ is on M8 or M9, and the lane (R6) routes on M2 to M6. Global routing is asked
 to keep the clock nets on M4 to M7, and the routed clock nets have almost no
 wire on M7 (0.2 um). The clock wire on M2 and M3 is on the leaf nets. The
 global router applies the clock layers only to clock nets that drive no
-register, so the 1,180 leaf nets of T9's global route took the signal layers,
-and 84% of the clock nets' M2 and M3 wire lies in pieces of at most 3 um. The longest
-pieces are the eight ``ch_clk`` port nets, about 47 um of M2 each along the
-south edge, and leaf nets up to 17.5 um. The clock slew at TT is 53.365 ps
+register, so the 1,180 leaf nets of T9's global route took the signal layers.
+84% of the clock nets' M2 and M3 wire lies in pieces of at most 3 um. The
+longest pieces are the eight ``ch_clk`` port nets, about 47 um of M2 each
+along the south edge, and leaf nets up to 17.5 um. The clock slew at TT is 53.365 ps
 against the limit of 60 ps with this wire in place (T9's sign-off run).
 
 .. list-table::
