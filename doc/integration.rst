@@ -564,10 +564,11 @@ Open misses
      - Figure
      - Run
      - What it means for the chip
-   * - Reset recovery in the top's Liberty views
-     - 50.7 to 172.3 ps optimistic at SS against flat timing
+   * - Reset bound in the top's Liberty views
+     - 50.7 to 172.3 ps optimistic at SS against flat timing under the
+       SDC's maximum delay (3.2 to 34.6 ps when timed as recovery)
      - T9
-     - The resets' bound across the boundary must be taken flat.
+     - The resets' maximum delay across the boundary must be taken flat.
 
 Hand-off
 --------
@@ -592,10 +593,14 @@ timing (T9)*). On the data ports they read setup at SS at most 42.0 ps
 optimistic (the ingress and descriptor inputs, whose model checks carry no
 OCV) and hold at FF at most 27.6 ps optimistic. The other two checks read
 the wrong end of the channel outputs' paths. There hold at SS is up to
-240.9 ps optimistic and setup at FF up to 140.6 ps. The reset inputs' recovery
-at SS is 50.7 to 172.3 ps optimistic, because the model's recovery arcs
-have the macro's clock insertion taken out while the resets are bounded by
-a maximum delay. The chip can time the macro from its models at SS for
-setup and at FF for hold on the data ports with margins of 45 and 30 ps,
-and should take hold at SS, setup at FF and the resets' bound across the
+240.9 ps optimistic and setup at FF up to 140.6 ps. Under the SDC's maximum
+delay of 888 ps on ``rst_core_n`` and ``rst_ch_n`` (10 ns on ``rst_cfg_n``),
+the reset inputs read 50.7 to 172.3 ps optimistic at SS, because the model's
+reset arcs have the macro's clock insertion taken out while the bound ignores
+clock latency. Timed as recovery at the clock edge against the clock of their
+own synchronizers, in both sessions, the same arcs are 3.2 to 34.6 ps
+optimistic at SS and 3.0 to 20.1 ps at FF. The chip can time the macro from
+its models at SS for setup and at FF for hold on the data ports, and for the
+resets' recovery against their clocks, with margins of 45 and 30 ps. It
+should take hold at SS, setup at FF and the resets' maximum delay across the
 boundary from the netlists and SPEFs, as ``scripts/flat_timing`` does.

@@ -51,8 +51,9 @@ each and took 37 and 40 min, most of it in the port loop, with about 3.4 GB
 each. The model sessions took about 10 s. With ``--flat-from`` the script
 reuses an earlier run's flat sessions after checking that they read the
 same netlists, SPEFs and SDCs, and then checks a rewritten model in about
-15 s. The verdict below is that of the committed script, run in this way on
-the flat sessions above (``--flat-from build/view_check/t9``, 13 s).
+15 s (about five minutes since the reset sessions below were added). The
+figures below come from the committed script, run in this way on the flat
+sessions above (``--flat-from build/view_check/t9``).
 
 Results
 -------
@@ -135,22 +136,50 @@ slack. The model's arcs of ``rst_ch_n[7]`` have setup values of -69.1 ps
 to ``ch_clk[7]`` and -387.2 ps to ``clk_core``, and the model session reads
 956.0 ps on the first. In flat timing the worst path ends at the
 ``clk_core`` synchronizer ``g_channel_reset[7].u_sync`` at 783.7 ps. T6 did
-not time the resets. The two sessions therefore set different checks side
-by side on the resets, a maximum delay flat and recovery arcs in the model,
-and a comparison of recovery with the exceptions removed in both sessions
-(with input delays on the resets, which the SDC does not set) was not run.
-The miss stays open. Until the model's recovery arcs
-or the resets' bound are changed, the resets' bound across the top's
-boundary must be taken from flat timing. A run of the script that left the
-reset inputs out of the bar passed with identical figures for every port,
-and that variant was not kept.
+not time the resets. The two sessions therefore set different checks side by side on the
+resets, a maximum delay flat and recovery arcs in the model.
+
+The script now also times the reset inputs in a second pair of sessions
+at each corner, like for like. Both read a copy of the SDC in which the
+reset inputs' maximum delays (the top's and, in the flat session, the
+lane's) give way to input delays of 0 at the edge of the clocks of their
+synchronizers (``clk_core`` and each lane's ``ch_clk`` for ``rst_core_n``
+and ``rst_ch_n``, ``cfg_clk`` for ``rst_cfg_n``), and every path between
+two different clocks is cut. Only the reset inputs are timed there, so
+these sessions take about five minutes and run even with
+``--flat-from``. Model less flat at SS and FF, T9 with R6 (ps):
+
+===================  ================  ================  ===================================================
+Port                 Recovery at SS    Recovery at FF    Flat path's end at SS
+===================  ================  ================  ===================================================
+``rst_cfg_n``        +3.2              +3.0              ``u_cfg_reset.u_sync`` (cfg_clk)
+``rst_ch_n[0:7]``    +22.5 to +30.6    +18.0 to +19.9    ``g_channel_reset[i].u_sync`` (clk_core), for lane
+                                                         4 ``u_lane4/u_core_reset`` (clk_core)
+``rst_core_n``       +34.6             +20.1             ``u_lane0/u_core_reset`` (clk_core)
+===================  ================  ================  ===================================================
+
+Timed as recovery, the reset arcs of the model meet the bar of 45 ps at SS,
+as the data ports do. The script still fails, because the comparison under
+the SDC's own bound stays judged::
+
+   RESULT view_check ple_top setup_SS +172.3 hold_FF +27.6 resets_as_recovery_setup_SS +34.6 FAIL
+
+This run of the committed script took 4 min 54 s with ``--flat-from
+build/view_check/t9`` on four threads (the two reset flat sessions 268 and
+284 s). The miss stays open. Until the model can carry the bound, the
+resets' maximum delay across the top's boundary must be taken from flat
+timing. Their recovery against their own clocks can be taken from the
+model. A run of the script that left the reset inputs out of the bar
+passed with identical figures for every port, and that variant was not
+kept.
 
 Bad cases
 ---------
 
-Two bad inputs are kept in ``tests/cases``. Both ran by hand on T9's
-databases, reusing the flat sessions above (``--flat-from``), in 14 s
-each. The project's CI runs none of the bad cases of its own scripts,
+Three bad inputs are kept in ``tests/cases``. The first two ran by hand
+on T9's databases, reusing the flat sessions above (``--flat-from``), in
+14 s each, before the reset sessions were added. The third ran with the
+reset sessions, in 4 min 50 s. The project's CI runs none of the bad cases of its own scripts,
 so they were not added to it.
 
 .. list-table::
@@ -167,6 +196,11 @@ so they were not added to it.
      - ``miss: port chan_ready[3] is missing from the flat SS session(s)``
        and ``1363 port records, but the design has 1364 ports``, FAIL,
        exit 1
+   * - ``view_check_optimistic_recovery.sed`` on the SS model, which sets
+       the constraint of ``rst_cfg_n`` against ``cfg_clk`` to -1000 ps
+     - ``miss: rst_cfg_n as recovery: model +966.0 ps optimistic on setup
+       at SS, bar 45`` besides ``miss: rst_cfg_n: model +1013.5 ps
+       optimistic on setup at SS, bar 45``, FAIL, exit 1
 
 A views folder without the TT model and a time-out of 3 s per session
 were also tried. Both fail, on ``missing:`` and ``timed out after 3 s``.

@@ -53,10 +53,20 @@ foreach clock [all_clocks] {
   }
 }
 set clock_ports [lsort -unique $clock_ports]
-view ports [llength [get_ports *]] clocks [llength $clock_ports]
+
+# Ports to time: all, or those that VIEW_PORTS matches, besides the clocks
+set pattern [expr {[info exists ::env(VIEW_PORTS)] ? $::env(VIEW_PORTS) : {.*}}]
+set ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || [regexp "^($pattern)\$" $name]} {
+    lappend ports $port
+  }
+}
+view ports [llength $ports] clocks [llength $clock_ports]
 
 # Worst path from each input and to each output
-foreach port [get_ports *] {
+foreach port $ports {
   set name [get_full_name $port]
   set direction [get_property $port direction]
   if {$name in $clock_ports} {
