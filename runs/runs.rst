@@ -275,3 +275,16 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 
      - 
      - handoff_views_t9.rst
+   * - V3
+     - ad64b50
+     - ple_top
+     - the same views with the reset inputs also timed as recovery at
+       their clocks' edges, both sessions (within 34.6 ps at SS; the
+       check still fails under the SDC's maximum delay)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff_views_t9.rst
