@@ -288,3 +288,15 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 
      - 
      - handoff_views_t9.rst
+   * - REL1
+     - 2a2aa12
+     - both
+     - release runs (``signoff run --release``) of R6 and T9: SIGNOFF PASS
+       at both levels, every recorded figure equal
+     - +10.2
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 
+     - release_1_0.rst
