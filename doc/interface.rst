@@ -131,23 +131,37 @@ What each reset does alone:
   reaches the core during the reset is made once the reset has ended.
 * ``rst_ch_n[i]`` resets lane i on both of its clocks and empties what the top
   holds for lane i beyond its ingress stage. ``FLUSH`` bit i is set from the
-  start of the reset. After the release lane i is out of service. The top then
-  accepts, discards and counts each descriptor and sector beat addressed to
-  lane i until firmware writes 1 to bit i of ``FLUSH``. The other lanes and the
-  top keep running, and the counters keep their values.
+  start of the reset. While lane i is in reset, and after the release while it
+  is out of service, the top accepts, discards and counts each descriptor and
+  sector beat addressed to lane i, until firmware writes 1 to bit i of
+  ``FLUSH``. The other lanes and the top keep running, and the counters keep
+  their values.
 * ``rst_cfg_n`` resets the cfg side of the register port only. ``reg_ack`` and
   ``reg_rdata`` are 0 during the reset. An access in progress takes effect in
   the core once or not at all, and the order is free.
 
-No port accepts a transfer while the logic behind it is in reset. While lane i is
-in reset, ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low.
-``s_axis_tready`` and ``desc_ready`` are low while the core domain is in
-reset. Because these ready outputs are registered and can't depend on the
-address of the next transfer, the two-entry ingress stage of each stream can
-still take a transfer for lane i, and one more behind it, during the reset of
-lane i. The transfer for lane i waits at the head of the ingress stage and holds
-the shared stream until the reset ends. It is then discarded and counted,
-because the lane is out of service.
+No port accepts a transfer while the logic behind it is in reset. Behind
+``s_axis_`` and ``desc_`` is the top's two-entry ingress stage of each stream,
+which is in the core domain, so ``s_axis_tready`` and ``desc_ready`` are low
+only while the core domain is in reset. A lane's reset does not reach them.
+Lane i's own input ports are inside the partition, and they take nothing while
+lane i is in reset, so nothing reaches lane i's logic during its reset. While
+lane i is in reset, ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low.
+
+Because the ready outputs are registered and can't depend on the address of the
+next transfer, the ingress stage of each stream can still take transfers for
+lane i during its reset. A transfer for lane i that is at the head of an
+ingress stage while ``LANE_STATE`` bit 16+i is 1 leaves at the next
+``clk_core`` edge. It is discarded and counted in ``LANE_DISCARDS[i]``, as for
+a lane out of service. ``LANE_STATE`` bit 16+i is 1 from the third
+``clk_core`` edge after ``rst_ch_n[i]`` falls at the latest, so a transfer for
+lane i never holds a stream for more than four cycles after the reset begins.
+Transfers for the other lanes are never held by lane i's reset.
+
+Release 1.0 (commit c9427db) kept the transfer for lane i at the head of the
+ingress stage until lane i's reset ended. With ``ch_clk[i]`` stopped the reset
+can last without bound, and both streams then stopped for every lane. Release
+1.1 discards the transfer as described above.
 
 A channel reset that is still asserted when the core reset ends is taken as
 part of the core reset. ``FLUSH`` bit i stays 0 and lane i is in service
@@ -289,13 +303,13 @@ be accepted at the same edge.
 
 ``s_axis_tready`` is registered. It is low during core reset, and when both
 entries of the ingress stage are full. That happens only while the beat at the
-head waits for a lane that has no room or is in reset.
+head waits for a lane that has no room.
 
 ``stat_lane_ready[i]`` is high while the top can take at least four more beats
 for lane i, and while lane i is out of service. A host that presents a beat for
 lane i only at clock edges where it samples ``stat_lane_ready[i]`` high never
-sees ``s_axis_tready`` low, except during a core reset or a channel reset (see
-"Clocks and resets").
+sees ``s_axis_tready`` low, except during a core reset (see "Clocks and
+resets").
 
 The lane expects 16 or 128 beats, as the descriptor's size says. If
 ``tlast`` comes early, the rest of the sector is filled with zero bytes. If it
@@ -312,7 +326,7 @@ Descriptors arrive on a 64-bit valid/ready interface on ``clk_core``, and
 descriptors for lane i, and while lane i is out of service. A host that presents
 a descriptor for lane i only at clock edges where it samples
 ``stat_desc_ready[i]`` high never sees ``desc_ready`` low, except during a core
-reset or a channel reset.
+reset.
 
 Status (``stat_``)
 ------------------
@@ -472,8 +486,9 @@ ignored.
    * - 0x40 + 4i
      - ``LANE_DISCARDS[i]``
      - RO, a write of any value clears both fields
-     - Bits 15:0 descriptors, 31:16 sectors discarded while lane i was out of
-       service, saturating at 0xFFFF. A sector counts with its ``tlast`` beat.
+     - Bits 15:0 descriptors, 31:16 sectors discarded while lane i was in
+       reset or out of service, saturating at 0xFFFF. A sector counts with its
+       ``tlast`` beat.
 
 Rate change
 -----------
@@ -527,7 +542,8 @@ Concurrent events
    * - Two lanes report done in the same cycle.
      - Both count, and the commit follows once all eight are done.
    * - A lane enters reset while a change is pending.
-     - It counts as done from then on.
+     - It counts as done from then on. The transfers for it that are
+       discarded during the reset do not touch the change.
    * - A lane is returned to service while a change is pending.
      - It has no notes and counts as done.
    * - ``chan_ready[i]`` stays low, or lane i waits for the beats of a sector
@@ -551,13 +567,34 @@ Concurrent events
        the status can stay low one cycle longer than the room requires, but
        never rises early.
    * - Lane i is reset while the other lanes run.
-     - The other lanes run on. A transfer for lane i already in an ingress
-       stage holds that stream until lane i's reset ends, and is then
-       discarded.
+     - The other lanes run on. A transfer for lane i in an ingress stage is
+       discarded and counted once it reaches the head, and does not hold the
+       stream.
+   * - A transfer for lane i is at the head of an ingress stage at the edge at
+       which ``LANE_STATE`` bit 16+i rises.
+     - If lane i has a credit, the transfer leaves at that edge into the
+       distribution pipeline, and the reset empties it from the top's buffers
+       for lane i without a count. Otherwise it stays, and is discarded and
+       counted at the next edge.
+   * - A transfer for lane i is at the head of an ingress stage at the edge at
+       which ``LANE_STATE`` bit 16+i falls.
+     - It is discarded and counted at that edge, because the bit was still 1
+       in the cycle before. At the following edges a transfer for lane i is
+       discarded if ``FLUSH`` bit i is set, and otherwise goes to the lane.
+   * - The first beats of a sector reached lane i before its reset.
+     - The reset removes them from the lane. The remaining beats are discarded
+       as they reach the head, during the reset and after it while lane i is
+       out of service, and the sector counts once, with its ``tlast`` beat.
    * - ``rst_core_n`` asserts while ``rst_ch_n[i]`` is asserted.
      - If the channel reset still holds when the core reset ends, lane i comes
-       back in service with ``FLUSH`` bit i at 0. If not, lane i is in
-       service too, because the core reset clears ``FLUSH``.
+       back in service with ``FLUSH`` bit i at 0. Until that channel reset
+       ends, transfers for lane i are discarded and counted. A sector that
+       lost its leading beats so and whose later beats arrive after the
+       release reaches the lane short, and is handled as a framing error (see
+       "Sector stream"). A host that follows ``stat_lane_ready[i]``, which is
+       low during the reset, sends no such sector. If the channel reset ends
+       first, lane i is in service too, because the core reset clears
+       ``FLUSH``.
    * - ``rst_ch_n[i]`` asserts as the core reset ends.
      - A channel reset that asserts before the third ``clk_core`` edge after
        ``rst_core_n`` rises is taken as part of the core reset. One that
@@ -565,10 +602,10 @@ Concurrent events
        the two edges the order is free, and ``FLUSH`` bit i shows the outcome.
    * - A transfer is presented in the first cycle in which ``s_axis_tready``
        or ``desc_ready`` is high after a core reset.
-     - It is accepted and waits in the ingress stage until its lane has left
-       reset, a few cycles later (or, while ``rst_ch_n[i]`` still holds,
-       until that reset ends). It then goes to the lane. Nothing is discarded,
-       because the core reset leaves every lane in service.
+     - It is accepted. If its lane has already left reset it goes to the
+       lane. If ``LANE_STATE`` still shows the lane in reset, it is discarded
+       and counted. ``stat_lane_ready`` and ``stat_desc_ready`` are low until
+       the lane has left reset, so a host that follows them loses nothing.
    * - A register access is made in the first core cycle after a core reset.
      - It sees the reset values. ``LANE_STATE`` reads 0x00FF_FF00, because
        the top still sees every lane in reset and none idle.
@@ -576,8 +613,8 @@ Concurrent events
      - Lane i stays in reset, with ``LANE_STATE`` bit 16+i at 1, until
        ``ch_clk[i]`` has run for a few cycles, because each side of the lane
        leaves reset only after it has seen the other side in reset. The top
-       and the other lanes are not held, but a transfer for lane i in an
-       ingress stage holds that stream meanwhile.
+       and the other lanes are not held. Transfers for lane i are discarded
+       and counted for as long as the reset lasts.
    * - ``rst_core_n`` asserts during a register access.
      - An acknowledge already given stays, and the access completes. An access
        not yet made is made after the reset.

@@ -398,11 +398,19 @@ leaves its skid only with a credit for its lane, which it takes with it into the
 distribution pipeline. When the head of a skid has no credit the skid fills and
 its ready output falls, which holds the shared stream. A transfer for a lane
 that is out of service leaves the skid without a credit, is dropped and is
-counted in ``LANE_DISCARDS`` (sectors are counted at ``tlast``). One for a lane
-in reset waits at the head of the skid until the reset ends. Because the ready
-outputs are registered, a skid can still take up to two transfers for a lane
-after the top has seen its reset. They wait at the head and are handled like
-transfers that arrive at the release.
+counted in ``LANE_DISCARDS`` (sectors are counted at ``tlast``). A transfer for
+a lane in reset is dropped and counted in the same way, so a lane whose reset
+lasts, for instance with its channel clock stopped, never holds the shared
+stream. The skid's discard condition for lane i is therefore the OR of its
+``FLUSH`` bit and the top's ``lane_reset`` bit, both registers, the latter the
+same bit that ``LANE_STATE`` shows. Because the ready outputs are registered, a
+skid can still take transfers for a lane after the top has seen its reset, and
+the host learns of the discards from ``LANE_DISCARDS``.
+
+Release 1.0 (commit c9427db) had the discard condition ``FLUSH`` AND NOT
+``lane_reset``, so a transfer for a lane in reset waited at the head of the
+skid until the reset ended. Release 1.1 changes that one gate for each lane by
+an ECO on release 1.0's routed top (see the integration notes).
 
 Credit-based distribution and gearboxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,7 +629,8 @@ at the ports is in the *Erigeron-PLE interface*, section "Clocks and resets".
    Resets lane i on both clocks. The top drops what it holds for lane i in the
    pipeline, gearbox i and descriptor buffer i, sets lane i's credits back to
    the buffer depths (five beats and four descriptors) and ignores credits that
-   return during the reset. It keeps ``stat_lane_ready[i]`` and
+   return during the reset. It discards and counts transfers for lane i that
+   reach the head of a skid, keeps ``stat_lane_ready[i]`` and
    ``stat_desc_ready[i]`` low, holds ``FLUSH`` bit i set, and takes lane i as
    done for a pending rate change. After the release lane i is out of service
    until firmware writes bit i of ``FLUSH``, which gives the host a clean
