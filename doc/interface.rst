@@ -132,9 +132,10 @@ What each reset does alone:
 * ``rst_ch_n[i]`` resets lane i on both of its clocks and empties what the top
   holds for lane i beyond its ingress stage. ``FLUSH`` bit i is set from the
   start of the reset. While lane i is in reset, and after the release while it
-  is out of service, the top accepts, discards and counts each descriptor and
-  sector beat addressed to lane i, until firmware writes 1 to bit i of
-  ``FLUSH``. The other lanes and the top keep running, and the counters keep
+  is out of service, the top accepts and discards each descriptor and sector
+  beat addressed to lane i, until firmware writes 1 to bit i of ``FLUSH``. It
+  counts each discarded descriptor, and each sector whose ``tlast`` beat it
+  discards. The other lanes and the top keep running, and the counters keep
   their values.
 * ``rst_cfg_n`` resets the cfg side of the register port only. ``reg_ack`` and
   ``reg_rdata`` are 0 during the reset. An access in progress takes effect in
@@ -142,21 +143,30 @@ What each reset does alone:
 
 No port accepts a transfer while the logic behind it is in reset. Behind
 ``s_axis_`` and ``desc_`` is the top's two-entry ingress stage of each stream,
-which is in the core domain, so ``s_axis_tready`` and ``desc_ready`` are low
-only while the core domain is in reset. A lane's reset does not reach them.
-Lane i's own input ports are inside the partition, and they take nothing while
-lane i is in reset, so nothing reaches lane i's logic during its reset. While
-lane i is in reset, ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low.
+which is in the core domain. ``s_axis_tready`` and ``desc_ready`` are low
+during a core reset and in the first cycle after it, and otherwise only while
+both entries of the stage are full (see "Sector stream"). A lane's reset does
+not lower them. Lane i's own input ports are inside the partition, and they
+take nothing while lane i is in reset, so nothing reaches lane i's logic during
+its reset. ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are low from the
+edge after ``LANE_STATE`` bit 16+i rises until the edge after it falls.
 
 Because the ready outputs are registered and can't depend on the address of the
 next transfer, the ingress stage of each stream can still take transfers for
 lane i during its reset. A transfer for lane i that is at the head of an
 ingress stage while ``LANE_STATE`` bit 16+i is 1 leaves at the next
-``clk_core`` edge. It is discarded and counted in ``LANE_DISCARDS[i]``, as for
-a lane out of service. ``LANE_STATE`` bit 16+i is 1 from the third
-``clk_core`` edge after ``rst_ch_n[i]`` falls at the latest, so a transfer for
-lane i never holds a stream for more than four cycles after the reset begins.
-Transfers for the other lanes are never held by lane i's reset.
+``clk_core`` edge. It is discarded, and counted in ``LANE_DISCARDS[i]`` as for
+a lane out of service. ``LANE_STATE`` bit 16+i rises at the third or fourth
+``clk_core`` edge after ``rst_ch_n[i]`` falls, so a transfer for lane i holds
+a stream for at most five cycles after the reset begins. Transfers for the
+other lanes are never held by lane i's reset.
+
+A transfer for lane i that waits in an ingress stage while ``LANE_STATE`` bit
+16+i is 1 also sets ``FLUSH`` bit i. Lane i is then out of service after its
+reset, and the host restarts it at a descriptor and sector boundary, as after
+any channel reset. This matters only where ``FLUSH`` bit i would otherwise be
+0, which is while lane i is still in reset after a core reset (see "Concurrent
+events").
 
 Release 1.0 (commit c9427db) kept the transfer for lane i at the head of the
 ingress stage until lane i's reset ended. With ``ch_clk[i]`` stopped the reset
@@ -465,8 +475,10 @@ ignored.
      - ``FLUSH``
      - RW1C
      - Bit i: lane i is out of service after a channel reset, set from the
-       start of the reset. Writing 1 after the reset has ended returns the lane
-       to service. A write during the reset has no effect.
+       start of the reset, and set as well when a transfer for lane i waits in
+       an ingress stage while lane i is in reset. Writing 1 after the reset has
+       ended returns the lane to service. A write during the reset has no
+       effect.
    * - 0x14
      - ``GATE_CTRL``
      - RW
@@ -572,10 +584,12 @@ Concurrent events
        stream.
    * - A transfer for lane i is at the head of an ingress stage at the edge at
        which ``LANE_STATE`` bit 16+i rises.
-     - If lane i has a credit, the transfer leaves at that edge into the
-       distribution pipeline, and the reset empties it from the top's buffers
-       for lane i without a count. Otherwise it stays, and is discarded and
-       counted at the next edge.
+     - If ``FLUSH`` bit i is already set (a new reset of a lane out of
+       service), it is discarded and counted at that edge. Otherwise, if lane
+       i has a credit, it leaves at that edge into the distribution pipeline,
+       and the reset empties it from the top's buffers for lane i without a
+       count. Without a credit it stays, and is discarded and counted at the
+       next edge.
    * - A transfer for lane i is at the head of an ingress stage at the edge at
        which ``LANE_STATE`` bit 16+i falls.
      - It is discarded and counted at that edge, because the bit was still 1
@@ -584,17 +598,20 @@ Concurrent events
    * - The first beats of a sector reached lane i before its reset.
      - The reset removes them from the lane. The remaining beats are discarded
        as they reach the head, during the reset and after it while lane i is
-       out of service, and the sector counts once, with its ``tlast`` beat.
+       out of service. The sector counts once if its ``tlast`` beat is
+       discarded at the head. If that beat had already left the ingress stage
+       when the reset began, the reset drops it in the top's buffers for lane
+       i, and the sector is not counted.
    * - ``rst_core_n`` asserts while ``rst_ch_n[i]`` is asserted.
-     - If the channel reset still holds when the core reset ends, lane i comes
-       back in service with ``FLUSH`` bit i at 0. Until that channel reset
-       ends, transfers for lane i are discarded and counted. A sector that
-       lost its leading beats so and whose later beats arrive after the
-       release reaches the lane short, and is handled as a framing error (see
-       "Sector stream"). A host that follows ``stat_lane_ready[i]``, which is
-       low during the reset, sends no such sector. If the channel reset ends
-       first, lane i is in service too, because the core reset clears
-       ``FLUSH``.
+     - If the channel reset still holds when the core reset ends, lane i is
+       still in reset with ``FLUSH`` bit i at 0. If no transfer for lane i
+       arrives before that channel reset ends, lane i comes back in service.
+       A transfer for lane i that arrives meanwhile is discarded and counted,
+       and sets ``FLUSH`` bit i, so lane i comes back out of service and no
+       part of a sector or descriptor reaches it. A host that follows
+       ``stat_lane_ready[i]`` and ``stat_desc_ready[i]``, which are low during
+       the reset, sends no such transfer. If the channel reset ends first,
+       lane i is in service too, because the core reset clears ``FLUSH``.
    * - ``rst_ch_n[i]`` asserts as the core reset ends.
      - A channel reset that asserts before the third ``clk_core`` edge after
        ``rst_core_n`` rises is taken as part of the core reset. One that
@@ -604,8 +621,10 @@ Concurrent events
        or ``desc_ready`` is high after a core reset.
      - It is accepted. If its lane has already left reset it goes to the
        lane. If ``LANE_STATE`` still shows the lane in reset, it is discarded
-       and counted. ``stat_lane_ready`` and ``stat_desc_ready`` are low until
-       the lane has left reset, so a host that follows them loses nothing.
+       and counted, and sets the lane's ``FLUSH`` bit, so the lane is out of
+       service after its reset. ``stat_lane_ready`` and ``stat_desc_ready``
+       are low until the lane has left reset, so a host that follows them
+       loses nothing and finds every lane in service.
    * - A register access is made in the first core cycle after a core reset.
      - It sees the reset values. ``LANE_STATE`` reads 0x00FF_FF00, because
        the top still sees every lane in reset and none idle.

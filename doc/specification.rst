@@ -405,12 +405,17 @@ stream. The skid's discard condition for lane i is therefore the OR of its
 ``FLUSH`` bit and the top's ``lane_reset`` bit, both registers, the latter the
 same bit that ``LANE_STATE`` shows. Because the ready outputs are registered, a
 skid can still take transfers for a lane after the top has seen its reset, and
-the host learns of the discards from ``LANE_DISCARDS``.
+the host learns of the discards from ``LANE_DISCARDS``. An entry for lane i in
+either skid while ``lane_reset`` is set also sets ``FLUSH`` bit i. A channel
+reset sets that bit anyway, but a lane that is still in reset after a core
+reset does not have it, and without it the lane would come back in service
+behind a lost descriptor or in the middle of a sector.
 
 Release 1.0 (commit c9427db) had the discard condition ``FLUSH`` AND NOT
 ``lane_reset``, so a transfer for a lane in reset waited at the head of the
-skid until the reset ended. Release 1.1 changes that one gate for each lane by
-an ECO on release 1.0's routed top (see the integration notes).
+skid until the reset ended. Release 1.1 changes that gate, and adds the term
+that sets ``FLUSH``, for each lane by an ECO on release 1.0's routed top (see
+the integration notes).
 
 Credit-based distribution and gearboxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,9 +474,10 @@ Ready status
 beats for lane i after all beats accepted up to the start of that cycle. It
 therefore falls while the lane can still absorb the four beats that a host
 following the status can have in flight when it sees the fall.
-``stat_desc_ready[i]`` does the same for descriptors. Both are low while lane i
-is in reset, and high while it is out of service, since its transfers are then
-dropped.
+``stat_desc_ready[i]`` does the same for descriptors. Both are low from the
+cycle after the top's ``lane_reset`` bit of lane i rises until the cycle after
+it falls, and high while the lane is out of service, since its transfers are
+then dropped.
 
 A host that ignores the status can block both streams, for instance when the
 head beat waits for lane 1, which needs its next descriptor, and that descriptor
@@ -630,8 +636,9 @@ at the ports is in the *Erigeron-PLE interface*, section "Clocks and resets".
    pipeline, gearbox i and descriptor buffer i, sets lane i's credits back to
    the buffer depths (five beats and four descriptors) and ignores credits that
    return during the reset. It discards and counts transfers for lane i that
-   reach the head of a skid, keeps ``stat_lane_ready[i]`` and
-   ``stat_desc_ready[i]`` low, holds ``FLUSH`` bit i set, and takes lane i as
+   reach the head of a skid, sets ``FLUSH`` bit i if any waits in a skid, keeps
+   ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` low, holds ``FLUSH`` bit i
+   set, and takes lane i as
    done for a pending rate change. After the release lane i is out of service
    until firmware writes bit i of ``FLUSH``, which gives the host a clean
    restart at a descriptor and sector boundary. The other lanes and the top
