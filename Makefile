@@ -144,18 +144,25 @@ $(eval $(call level_stages,ple_top,$(TOP_DIR),$(TOP_RTL),ple_lane,$(LANE_VIEW_FI
 
 # The lane's abstract and timing views for the top, one corner a session,
 # from the final lane (LANE_VIEW_STAGE=5_3_grt gives views of the globally
-# routed lane, 5_place of the placed lane with ideal clocks)
+# routed lane, 5_place of the placed lane with ideal clocks). Each corner is
+# a target of its own, so that the three sessions can run side by side.
 LANE_VIEW_STAGE ?= 6_final
 LANE_VIEW_INPUTS := $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_DIR)/6_final.spef)
 LANE_VIEW_TARGET := $(or $(word 2,$(subst :, ,$(filter $(LANE_VIEW_STAGE):%,6_final:final 5_3_grt:grt 5_place:place))),$(error LANE_VIEW_STAGE $(LANE_VIEW_STAGE) has no views))
-.PHONY: ple_lane-views
-ple_lane-views: ple_lane-$(LANE_VIEW_TARGET)
+.PHONY: ple_lane-views ple_lane-views-SS ple_lane-views-FF ple_lane-views-TT
+ple_lane-views: ple_lane-views-SS ple_lane-views-FF ple_lane-views-TT
+
+ple_lane-views-SS: ple_lane-$(LANE_VIEW_TARGET)
 	$(RUN) $(LANE_DIR) 6_views_SS "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_VIEW_INPUTS)" \
 	  "$(LANE_VIEWS)/ple_lane.lef $(LANE_VIEWS)/ple_lane_SS.lib" \
 	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=SS VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+
+ple_lane-views-FF: ple_lane-$(LANE_VIEW_TARGET)
 	$(RUN) $(LANE_DIR) 6_views_FF "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_VIEW_INPUTS)" \
 	  "$(LANE_VIEWS)/ple_lane_FF.lib" \
 	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=FF VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
+
+ple_lane-views-TT: ple_lane-$(LANE_VIEW_TARGET)
 	$(RUN) $(LANE_DIR) 6_views_TT "flow/6_views.tcl $(COMMON) sdc/ple_lane_func.sdc $(LANE_VIEW_INPUTS)" \
 	  "$(LANE_VIEWS)/ple_lane_TT.lib" \
 	  env LEVEL=ple_lane LEVEL_DIR=$(LANE_DIR) CORNER=TT VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) -no_init -no_splash -exit flow/6_views.tcl
@@ -177,7 +184,7 @@ ple_lane-final-views: ple_lane-final
 # The lane's stages run on ten threads whoever starts them, so that their
 # stamps hold
 LANE_THREADS := 10
-LANE_TARGETS := $(foreach stage,synth scan floorplan pdn place stitch cts grt route eco final report gds handoff check views final-views,ple_lane-$(stage))
+LANE_TARGETS := $(foreach stage,synth scan floorplan pdn place stitch cts grt route eco final report gds handoff check views views-SS views-FF views-TT final-views,ple_lane-$(stage))
 $(LANE_TARGETS): override NUM_THREADS := $(LANE_THREADS)
 $(LANE_TARGETS): override STAGE_SETTINGS := threads=$(LANE_THREADS)
 
@@ -227,6 +234,9 @@ ple_top-gds: export GDS_ALLOW_EMPTY := fakeregfile_128x64
 ple_top-gds: export GDS_EXTRA_FILES := $(LANE_DIR)/6_final.gds
 
 .PHONY: $(foreach level,ple_lane ple_top,$(foreach stage,synth scan floorplan pdn place stitch cts grt route eco final report gds handoff check,$(level)-$(stage)) clean-$(level))
+
+# release 1.1's functional ECO on the top
+include flow/eco.mk
 
 # continuous integration
 include ci.mk
