@@ -311,3 +311,79 @@ design is laid out, and the last column names the run that shows it.
        than two loads about 100 um apart. The two new stages come out of
        the delay chains. The top's registers aim at 518 ps.
      - top run T8
+
+Review of release 1.1
+---------------------
+
+Release 1.1 changes how the ingress treats a transfer for a lane in reset.
+The change was reviewed before its RTL patch by one reader who had only the
+requirements, the specification with the change written in, the RTL patch and
+the modules that the changed signal reaches. The reader worked the edges of
+the change cycle by cycle and reported six faults. The first version of the
+change had only the new discard condition. The high finding added the term
+that sets ``FLUSH``, and the others corrected the specification's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``rst_ch_n[2]`` is still asserted when the core reset ends, so lane 2
+       is in reset with ``FLUSH`` bit 2 at 0. A host that follows only
+       ``s_axis_tready`` and ``desc_ready`` sends descriptor D0 and beats 0
+       to 9 of its sector, which are discarded. When the channel reset ends,
+       beats 10 to 15 reach lane 2 as a short sector, and every later sector
+       of lane 2 is laid out under the wrong descriptor. Release 1.0 held and
+       then delivered these transfers.
+     - high
+     - A transfer for lane i that waits in either ingress skid while the top
+       sees lane i in reset also sets ``FLUSH`` bit i, so lane i comes back
+       out of service and the host restarts it at a boundary.
+     - BENCH_E1
+   * - C2
+     - A sector's ``tlast`` beat leaves the skid with a credit at the edge at
+       which lane 1's reset bit rises, and the reset drops it in the gearbox.
+       The specification said that such a sector counts once, with its
+       ``tlast`` beat, but nothing counts it.
+     - medium
+     - The specification now says that a sector counts only if its ``tlast``
+       beat is discarded at the head of the skid, and that one whose ``tlast``
+       beat had already left is dropped by the reset without a count.
+     - BENCH_E2
+   * - C3
+     - ``rst_ch_n[i]`` falls just before a ``clk_core`` edge, too late for the
+       first flop after the synchronizer, so ``LANE_STATE`` bit 16+i rises at
+       the fourth edge and a head entry for lane i leaves at the fifth. The
+       specification gave the third edge and four cycles.
+     - medium
+     - The specification gives the third or fourth edge and a bound of five
+       cycles.
+     - BENCH_E3
+   * - C4
+     - Lane 3 is out of service (``FLUSH`` bit 3 set) when a new reset of
+       lane 3 begins. A head entry at the edge at which the reset bit rises
+       is discarded and counted, not dispatched with its credit as the
+       specification's row said.
+     - low
+     - The row now starts with the case of ``FLUSH`` bit i already set.
+     - BENCH_E4
+   * - C5
+     - The specification said that ``s_axis_tready`` and ``desc_ready`` are
+       low only during a core reset. They are also low in the first cycle
+       after it and while both entries of a skid are full.
+     - low
+     - Wording corrected.
+     - text only
+   * - C6
+     - ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` are registered from
+       the reset bit, so they fall one cycle after it rises and rise one
+       cycle after it falls. The specification said "low while lane i is in
+       reset".
+     - low
+     - Wording corrected in the interface and the specification.
+     - text only

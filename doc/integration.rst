@@ -570,6 +570,44 @@ Open misses
      - T9
      - The resets' maximum delay across the boundary must be taken flat.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top's function by an ECO on release 1.0's final
+database, and leaves the lane as it is. A transfer for a lane in reset is
+discarded at the head of its ingress skid, where release 1.0 held it until the
+reset ended, and a transfer that waits for a lane in reset sets that lane's
+``FLUSH`` bit (*Erigeron-PLE interface*, "Clocks and resets").
+
+The frozen RTL, bench and flow scripts are unchanged, so ``make`` still builds
+release 1.0's databases with the same stage stamps. The RTL change is the patch
+``eco/ple_top_rtl.patch`` and the bench change ``eco/ple_top_bench.patch``.
+``make eco`` applies both to copies under ``build/ple_top_eco/src``,
+synthesizes the patched RTL for the equivalence check, and runs the ECO stage
+(``flow/ple_top/eco_function.tcl``) on release 1.0's ``6_final.odb``. The
+final, report, GDS, view and clock report stages then run on the ECO's
+database as they do for release 1.0, into ``build/ple_top_eco``. The ECO's
+sign-off configuration is ``signoff/ple_top_eco.toml``. It includes the top's
+locked limits, compares its layout with release 1.0's database under
+``[frozen]``, and bounds the cells and nets that the ECO may change.
+
+The ECO finds its gates by the status block's register and net names. In each
+lane it replaces the NOR2 that computes ``flush AND NOT lane_reset`` by a NAND2
+of the same width and threshold flavour on the same site, fed by the inverted
+``flush`` and the inverted ``lane_reset`` that the lane's ``lane_excused`` gate
+already reads. Beside each ``FLUSH`` register it adds an OA211 (either skid's
+held bit, ``lane_reset`` and the synchronized core reset) and an OR2 ahead of
+the register's D. The new cells are legalized with every other cell locked,
+and only the nets whose pins changed are routed again.
+
+A metal-only change was not possible. The layout holds no spare cells, and the
+``FLUSH`` term needs two new gates in each lane. For the discard term alone the
+layout already computes ``flush OR lane_reset`` as ``lane_excused``, but that
+NAND2x1 sits beside the ``FLUSH`` registers about 190 um west of the skids.
+Moving the discard loads onto it would have left the NOR2 and its input buffer
+as dead gates and hung a 190 um wire on a x1 gate in the skid's head path. The
+swap on the NOR2's own site keeps every wire as it was.
+
 Hand-off
 --------
 
