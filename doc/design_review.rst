@@ -344,7 +344,9 @@ that sets ``FLUSH``, and the others corrected the specification's text.
      - A transfer for lane i that waits in either ingress skid while the top
        sees lane i in reset also sets ``FLUSH`` bit i, so lane i comes back
        out of service and the host restarts it at a boundary.
-     - BENCH_E1
+     - ``stall`` (``rst_core_n`` during ``rst_ch_n[6]``: ``FLUSH`` set by the
+       waiting transfers, the rest of the sector discarded, restart through
+       ``FLUSH``)
    * - C2
      - A sector's ``tlast`` beat leaves the skid with a credit at the edge at
        which lane 1's reset bit rises, and the reset drops it in the gearbox.
@@ -354,7 +356,8 @@ that sets ``FLUSH``, and the others corrected the specification's text.
      - The specification now says that a sector counts only if its ``tlast``
        beat is discarded at the head of the skid, and that one whose ``tlast``
        beat had already left is dropped by the reset without a count.
-     - BENCH_E2
+     - ``stall`` (the cut sector's ``tlast`` at the head as the reset bit
+       rises, which must go uncounted)
    * - C3
      - ``rst_ch_n[i]`` falls just before a ``clk_core`` edge, too late for the
        first flop after the synchronizer, so ``LANE_STATE`` bit 16+i rises at
@@ -363,7 +366,9 @@ that sets ``FLUSH``, and the others corrected the specification's text.
      - medium
      - The specification gives the third or fourth edge and a bound of five
        cycles.
-     - BENCH_E3
+     - ``stall`` accepts the third or fourth edge and the five-cycle bound.
+       The fourth edge needs gate delays and is not produced in RTL
+       simulation.
    * - C4
      - Lane 3 is out of service (``FLUSH`` bit 3 set) when a new reset of
        lane 3 begins. A head entry at the edge at which the reset bit rises
@@ -371,7 +376,7 @@ that sets ``FLUSH``, and the others corrected the specification's text.
        specification's row said.
      - low
      - The row now starts with the case of ``FLUSH`` bit i already set.
-     - BENCH_E4
+     - ``stall`` (a new reset while lane 6 is out of service)
    * - C5
      - The specification said that ``s_axis_tready`` and ``desc_ready`` are
        low only during a core reset. They are also low in the first cycle

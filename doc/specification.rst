@@ -917,6 +917,8 @@ Run               What it drives and checks
 ``rst_ch``        ``rst_ch_n[i]`` alone in mid-sector, on a gated idle lane and a
                   busy one, then the restart through ``FLUSH``, with an access in
                   the first cycle after the release and exact data afterwards.
+                  In release 1.1 every transfer for the lane sent during its
+                  reset must be discarded and counted before the release.
 ``rst_cfg``       ``rst_cfg_n`` alone during a register access, with an access in
                   the first cycle after the release.
 ``gating``        Descriptors and beats arriving in each cycle of a wake-up, a
@@ -933,7 +935,15 @@ Run               What it drives and checks
                   pending, and a lane returned to service before the commit.
 ``stall``         One channel stalled while the others run, and a host that
                   follows the ready status, which must not see
-                  ``s_axis_tready`` or ``desc_ready`` low.
+                  ``s_axis_tready`` or ``desc_ready`` low. In release 1.1 also
+                  a lane with no room whose transfers fill both skids, then
+                  lane 6 reset with its ``ch_clk`` stopped in mid-sector while
+                  the host keeps sending it transfers and the other lanes
+                  carry the sustained workload, which must keep at least 99%
+                  of their channel cycles. The discard counts, a ``FLUSH``
+                  write during the reset, a rate change that only lane 6
+                  holds, a new reset while lane 6 is out of service, and
+                  ``rst_core_n`` during ``rst_ch_n[6]`` are checked.
 ================  ==============================================================
 
 Each finding of the design review is covered by one of these runs or by a flow
