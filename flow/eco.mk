@@ -46,7 +46,7 @@ eco-synth: libs eco-sources
 # logic they join, with only the changed nets routed again
 ECO_START := $(TOP_DIR)/6_final
 eco-route: ple_top-final eco-synth
-	$(ECO_RUN) $(ECO_DIR) 5_5_eco "flow/ple_top/eco_function.tcl flow/eco_route.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/ple_top/settings.tcl flow/ple_top/closing.tcl $(LANE_FINAL_VIEW_FILES) sdc/ple_top_func.sdc $(ECO_START).odb $(ECO_START).spef $(TOP_DIR)/2_scan.v $(ECO_DIR)/1_synth.v" \
+	$(ECO_RUN) $(ECO_DIR) 5_5_eco "flow/ple_top/eco_function.tcl flow/ple_top/eco_function_strip.txt flow/eco_route.tcl $(COMMON) $(TIMING) flow/reports.tcl flow/ple_top/settings.tcl flow/ple_top/closing.tcl $(LANE_FINAL_VIEW_FILES) sdc/ple_top_func.sdc $(ECO_START).odb $(ECO_START).spef $(TOP_DIR)/2_scan.v $(ECO_DIR)/1_synth.v" \
 	  "$(ECO_DIR)/5_5_eco.odb" \
 	  env $(ECO_ENV) ECO_START=$(ECO_START) ECO_SCAN_NETLIST=$(TOP_DIR)/2_scan.v $(OPENROAD) -no_init -no_splash -exit flow/ple_top/eco_function.tcl
 

@@ -12,6 +12,7 @@ odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 width_pixels = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 trunk = len(sys.argv) > 4 and sys.argv[4] == "trunk"
+eco = len(sys.argv) > 4 and sys.argv[4] == "eco"
 
 die = block.getDieArea()
 scale = width_pixels / die.dx()
@@ -114,6 +115,29 @@ if trunk:
             for load in term.getNet().getITerms():
                 if not load.isOutputSignal():
                     line(centre(pin.getBoxes()[0]), centre(load.getInst().getBBox()), (30, 60, 200) if name.startswith("ch") else (210, 20, 20))
+
+# ECO cells and their nets' loads over a faded placement
+if eco:
+    picture[:] = 255 - (255 - picture) // 3
+    marked = 0
+    for instance in block.getInsts():
+        if not instance.getName().startswith("eco_"):
+            continue
+        source = centre(instance.getBBox())
+        for iterm in instance.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            for other in net.getITerms():
+                if other.getInst().getName() != instance.getName():
+                    line(source, centre(other.getInst().getBBox()), (200, 0, 160))
+        box = instance.getBBox()
+        grown = odb.Rect(box.xMin() - 1500, box.yMin() - 1500, box.xMax() + 1500, box.yMax() + 1500)
+        paint(grown, (0, 0, 0))
+        marked += 1
+    if marked == 0:
+        print("no ECO cells in the database")
+        sys.exit(1)
 
 # Pins on the die edge
 for term in block.getBTerms():

@@ -111,3 +111,27 @@ workload = "test=workload"
 name = "ingress_waits_for_lane_reset"
 build = "cp rtl/ple_top.sv rtl/ple_status.sv rtl/ple_route_skid.sv build/ple_top_eco/src/rtl/"
 fails = "bench:run/test=stall"
+
+# Release 1.0's final top is the start. In each lane the ECO replaces the
+# discard NOR2 on its own site and adds an inverter, an OA21 and an OR2, so
+# the eight NOR2s are the only start cells removed.
+[frozen]
+start = "build/ple_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_39686_", "_39685_", "_39684_", "_39683_", "_39682_", "_39681_", "_39680_", "_39878_"]
+reason = "the discard NOR2 of each lane, replaced by a NAND2 of the same width on its site"
+
+# The change's size: four cells and one removed in each lane, and nine nets
+# in each lane with new or moved pins plus the two nets that the router
+# could not reach on release 1.0's wires (flow/ple_top/eco_function_strip.txt)
+[[goal]]
+figure = "cells_added"
+max = 32
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "nets_rerouted"
+max = 74

@@ -3,14 +3,18 @@
 # The discard term in the status block, flush AND NOT lane_reset, becomes
 # flush OR lane_reset, so that the ingress skids drop a transfer for a lane
 # in reset. In the layout the term is one NOR2 of the inverted flush and
-# lane_reset. It becomes a NAND2 of the same size and flavour, on the same
-# site, fed by the inverted flush and the inverted lane_reset that the lane's
-# excused term (flush OR lane_reset, a NAND2) already reads.
+# lane_reset, beside the skids. It becomes a NAND2 of the same size and
+# flavour on the same site, with an inverter beside it on its lane_reset
+# input. The only inverted lane_reset in the layout is at the lane's
+# column, up to 300 um away: a first try that used it put 400 ps of wire
+# and buffers into the discard path (-174.3 ps at SS).
 #
 # FLUSH is also set while the lane is in reset and a transfer for it waits in
 # either skid. The flush register's D is an AND2 of the core reset and the
-# old next state, so an OA211 of the two skids' held bits, lane_reset and the
-# core reset is ORed in ahead of D.
+# old next state, so an OA21 of the two skids' held bits and lane_reset,
+# placed at the skids, is ORed into the next state ahead of that AND2. The
+# core reset keeps its place, and its long nets keep their wires. The held
+# bits keep their short wires too, and the OA21 drives the one long wire.
 #
 # The new cells are legalized with every other cell locked, and only the
 # nets whose pins changed are routed again.
@@ -134,8 +138,7 @@ close $channel
 set swaps {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set discard [driver_inst [bit lane_discard $lane] NOR2x*]
-  set excused [driver_inst [bit lane_excused $lane] NAND2x*]
-  set flush [$block findInst "[bit u_status.flush $lane]\$_SDFF_PN0_"]
+    set flush [$block findInst "[bit u_status.flush $lane]\$_SDFF_PN0_"]
   set reset [$block findInst "[bit u_status.lane_reset $lane]\$_SDFF_PN1_"]
   if {$flush eq "NULL" || $reset eq "NULL"} {
     error "lane $lane: flush or lane_reset register not found"
@@ -157,21 +160,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
     error "lane $lane: [$discard getName] does not read flush and lane_reset"
   }
 
-  # The excused NAND2 reads the QN of both registers
-  set inverted_reset ""
-  foreach pin {A B} {
-    set net [input_net $excused $pin]
-    set source [source_register $net]
-    if {$source eq [list $reset 0]} {
-      set inverted_reset $net
-    } elseif {$source ne [list $flush 0]} {
-      error "lane $lane: [$excused getName]/$pin reads neither flush nor lane_reset"
-    }
-  }
-  if {$inverted_reset eq ""} {
-    error "lane $lane: [$excused getName] does not read lane_reset"
-  }
-
   # The flush register's D: an AND2 of the core reset and the old next state
   set flush_d [[$flush findITerm D] getNet]
   set flush_and [[$flush_d getFirstOutput] getInst]
@@ -179,25 +167,25 @@ for {set lane 0} {$lane < 8} {incr lane} {
     error "lane $lane: flush D is driven by [[$flush_and getMaster] getName]"
   }
   set core_reset [$block findInst "[bit u_core_reset.delay 1]\$_DFF_P_"]
-  set running ""
+  set next_pin ""
   foreach pin {A B} {
-    if {[source_register [input_net $flush_and $pin]] eq [list $core_reset 1]} {
-      set running [input_net $flush_and $pin]
+    if {[source_register [input_net $flush_and $pin]] ne [list $core_reset 1]} {
+      set next_pin $pin
     }
   }
-  if {$running eq ""} {
-    error "lane $lane: [$flush_and getName] does not read the core reset"
+  if {$next_pin eq ""} {
+    error "lane $lane: [$flush_and getName] reads the core reset on both pins"
   }
   set beat_held [held_net beat_held $lane $scan_netlist]
   set desc_held [held_net desc_held $lane $scan_netlist]
-  lappend swaps $lane $discard $flush_pin $reset_pin $inverted_reset $flush $running $beat_held $desc_held
+  lappend swaps $lane $discard $flush_pin $reset_pin $flush_and $next_pin $beat_held $desc_held
 }
 
 # Swaps: a NAND2 of the same drive and flavour on the NOR2's site
 set touched {}
 set removed {}
 set added {}
-foreach {lane discard flush_pin reset_pin inverted_reset flush running beat_held desc_held} $swaps {
+foreach {lane discard flush_pin reset_pin flush_and next_pin beat_held desc_held} $swaps {
   set old_master [[$discard getMaster] getName]
   set new_master [string map {NOR2 NAND2} $old_master]
   set master [[ord::get_db] findMaster $new_master]
@@ -210,56 +198,64 @@ foreach {lane discard flush_pin reset_pin inverted_reset flush running beat_held
   lassign [$discard getLocation] x y
   set orient [$discard getOrient]
   set old_name [$discard getName]
+  set flavour [lindex [split $old_master _] end]
 
   odb::dbInst_destroy $discard
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_$flavour] eco_lane_reset_inverter_$lane]
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  set reset_n_net [odb::dbNet_create $block eco_lane_reset_n_${lane}_net]
+  [$inverter findITerm A] connect $reset_net
+  [$inverter findITerm Y] connect $reset_n_net
+
   set name eco_lane_discard_$lane
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus LOCKED
   [$inst findITerm $flush_pin] connect $flush_net
-  [$inst findITerm $reset_pin] connect $inverted_reset
+  [$inst findITerm $reset_pin] connect $reset_n_net
   [$inst findITerm Y] connect $out_net
-  foreach net [list $flush_net $reset_net $inverted_reset $out_net] {
+  foreach net [list $flush_net $reset_net $reset_n_net $out_net] {
     dict set touched [$net getName] 1
   }
   lappend removed $old_name
-  lappend added $name
+  lappend added $name eco_lane_reset_inverter_$lane
   puts [format "ECO lane %d: %s %s replaced by %s %s at (%.3f, %.3f); %s %s, %s %s, Y %s" $lane \
     $old_master $old_name $new_master $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
-    $flush_pin [$flush_net getName] $reset_pin [$inverted_reset getName] [$out_net getName]]
+    $flush_pin [$flush_net getName] $reset_pin [$reset_n_net getName] [$out_net getName]]
 
-  # FLUSH set term, placed at the flush register for legalization
-  set old_d [[$flush findITerm D] getNet]
-  lassign [$flush getLocation] x y
+  # FLUSH set term: the OA21 at the skids, the OR2 at the AND2 ahead of the
+  # register
+  set old_next [input_net $flush_and $next_pin]
   set set_net [odb::dbNet_create $block eco_flush_set_${lane}_net]
   set next_net [odb::dbNet_create $block eco_flush_next_${lane}_net]
 
-  set term [odb::dbInst_create $block [[ord::get_db] findMaster OA211x2_ASAP7_75t_L] eco_flush_set_$lane]
+  set term [odb::dbInst_create $block [[ord::get_db] findMaster OA21x2_ASAP7_75t_L] eco_flush_set_$lane]
   $term setLocation $x $y
+  lassign [$flush_and getLocation] x y
   $term setPlacementStatus PLACED
   [$term findITerm A1] connect $beat_held
   [$term findITerm A2] connect $desc_held
   [$term findITerm B] connect $reset_net
-  [$term findITerm C] connect $running
   [$term findITerm Y] connect $set_net
 
   set or [odb::dbInst_create $block [[ord::get_db] findMaster OR2x2_ASAP7_75t_L] eco_flush_next_$lane]
   $or setLocation $x $y
   $or setPlacementStatus PLACED
-  [$or findITerm A] connect $old_d
+  [$or findITerm A] connect $old_next
   [$or findITerm B] connect $set_net
   [$or findITerm Y] connect $next_net
-  [$flush findITerm D] disconnect
-  [$flush findITerm D] connect $next_net
+  [$flush_and findITerm $next_pin] disconnect
+  [$flush_and findITerm $next_pin] connect $next_net
 
-  foreach net [list $beat_held $desc_held $reset_net $running $old_d $set_net $next_net] {
+  foreach net [list $beat_held $desc_held $reset_net $old_next $set_net $next_net] {
     dict set touched [$net getName] 1
   }
   lappend added eco_flush_set_$lane eco_flush_next_$lane
-  puts [format "ECO lane %d: OA211x2 eco_flush_set_%d (%s, %s, %s, %s) and OR2x2 eco_flush_next_%d (%s) ahead of %s/D" \
-    $lane $lane [$beat_held getName] [$desc_held getName] [$reset_net getName] [$running getName] \
-    $lane [$old_d getName] [$flush getName]]
+  puts [format "ECO lane %d: OA21x2 eco_flush_set_%d (%s, %s, %s) and OR2x2 eco_flush_next_%d (%s) ahead of %s/%s" \
+    $lane $lane [$beat_held getName] [$desc_held getName] [$reset_net getName] \
+    $lane [$old_next getName] [$flush_and getName] $next_pin]
 }
 global_connect
 step edits
@@ -293,6 +289,17 @@ if {$edit_only} {
   exit
 }
 
+# Nets whose pins the router could not reach on release 1.0's wires
+set channel [open $flow_dir/$level/eco_function_strip.txt]
+foreach name [split [string trim [read $channel]] \n] {
+  if {[string match #* $name] || $name eq ""} continue
+  if {[$block findNet $name] eq "NULL"} {
+    error "ECO: $name of eco_function_strip.txt is not in the database"
+  }
+  dict set touched $name 1
+}
+close $channel
+
 # Only the touched nets lose their wires and are routed again; every other
 # net keeps its guide and its wires
 foreach name [dict keys $touched] {
@@ -305,43 +312,35 @@ global_route -end_incremental -congestion_report_file $reports/eco_function_cong
 
 # The router keeps the wires of every untouched net and computes no access
 # points for their pins. When a later pass rips one of them up near a marker
-# it can stop on such a pin (DRT-1231). That net is then stripped too and the
-# route starts again, up to three times.
-proc route_with_access_retries {} {
-  global level_dir touched
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {eco_detailed_route eco_function} result]} {
-      return $result
-    }
-    if {$result ne "DRT-1231" || $attempt == 4} {
-      error "ECO: detailed route failed: $result"
-    }
+# it can stop on such a pin (DRT-1231), and a second route in the same
+# session then starts from a damaged state (18,929 markers after its first
+# pass). The nets listed in eco_function_strip.txt, found so, are stripped
+# and routed with the edited ones. A new such stop fails the stage and names
+# the net to add.
+proc route_or_name_the_pin {} {
+  global level_dir
+  if {![catch {eco_detailed_route eco_function} result]} {
+    return $result
+  }
+  if {$result eq "DRT-1231"} {
     set channel [open $level_dir/logs/5_5_eco.log]
     set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
     set pin [lindex $pins end]
     set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$pin eq "" || $inst eq "NULL"} {
-      error "ECO: DRT-1231 without a pin of the database in the log"
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$pin ne "" && $inst ne "NULL"} {
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      error "ECO: the router stopped at $pin without an access point; add [$net getName] to flow/ple_top/eco_function_strip.txt"
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "ECO: route attempt $attempt stopped at $pin without an access point; [$net getName] is stripped and routed again"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    dict set touched [$net getName] 1
   }
+  error "ECO: detailed route failed: $result"
 }
 
 set untouched [dict remove [eco_wire_prints] {*}[dict keys $touched]]
 set route_start [clock seconds]
-set markers [route_with_access_retries]
+set markers [route_or_name_the_pin]
 set route_time [expr {[clock seconds] - $route_start}]
-set untouched [dict remove $untouched {*}[dict keys $touched]]
 set rewritten {}
 set after [eco_wire_prints]
 dict for {name print} $untouched {
@@ -370,13 +369,18 @@ foreach corner $corners {
 }
 report_corner_timing eco_function_after $corners
 
-set summary [format "%d cells added (%s), %d cells removed (%s), %d nets routed again, %d other nets rewritten by the router, %d router markers, detailed route %d s" \
+# The router's own report lists what it left. The database's marker
+# category can hold one more with an empty report (run T9's buffer round).
+set channel [open $reports/eco_function_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+set summary [format "%d cells added (%s), %d cells removed (%s), %d nets routed again, %d other nets rewritten by the router, %d violations in the router's report, %d markers in the database, detailed route %d s" \
   [llength $added] [join $added " "] [llength $removed] [join $removed " "] [dict size $touched] \
-  [llength $rewritten] $markers $route_time]
+  [llength $rewritten] $violations $markers $route_time]
 puts "ECO: $summary"
 set channel [open $reports/eco_function_summary.txt w]
 puts $channel $summary
 close $channel
-if {$markers} {
-  error "ECO: $markers router markers left"
+if {$violations} {
+  error "ECO: the router left $violations violations"
 }
