@@ -593,12 +593,19 @@ locked limits, compares its layout with release 1.0's database under
 
 The ECO finds its gates by the status block's register and net names. In each
 lane it replaces the NOR2 that computes ``flush AND NOT lane_reset`` by a NAND2
-of the same width and threshold flavour on the same site, fed by the inverted
-``flush`` and the inverted ``lane_reset`` that the lane's ``lane_excused`` gate
-already reads. Beside each ``FLUSH`` register it adds an OA211 (either skid's
-held bit, ``lane_reset`` and the synchronized core reset) and an OR2 ahead of
-the register's D. The new cells are legalized with every other cell locked,
+of the same width and threshold flavour on the same site, with an inverter
+beside it on its ``lane_reset`` input. For ``FLUSH`` it adds an OA21 at the
+skids (either skid's held bit and ``lane_reset``) and an OR2 into the next
+state ahead of the AND2 that gates the register with the core reset. The new cells are legalized with every other cell locked,
 and only the nets whose pins changed are routed again.
+
+In run F1 the ECO added 32 cells, removed the 8 NOR2s, and routed 74 nets
+again, two of them release 1.0 nets whose pins the router could not reach
+on their old wires (``flow/ple_top/eco_function_strip.txt``). The router's
+report is empty, and the extracted database reads setup +23.0 ps at SS and
+hold +1.4 ps at FF in the flow's report. The equivalence check against the
+patched RTL's synthesis passes. Release 1.1 is not signed off yet, so the
+figures in "Results" and the hand-off remain release 1.0's.
 
 A metal-only change was not possible. The layout holds no spare cells, and the
 ``FLUSH`` term needs two new gates in each lane. For the discard term alone the
@@ -606,7 +613,7 @@ layout already computes ``flush OR lane_reset`` as ``lane_excused``, but that
 NAND2x1 sits beside the ``FLUSH`` registers about 190 um west of the skids.
 Moving the discard loads onto it would have left the NOR2 and its input buffer
 as dead gates and hung a 190 um wire on a x1 gate in the skid's head path. The
-swap on the NOR2's own site keeps every wire as it was.
+swap on the NOR2's own site keeps the discard term's wires short.
 
 Hand-off
 --------

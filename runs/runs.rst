@@ -300,3 +300,16 @@ built. Area is the standard-cell area in um2, macros excluded.
      - 0
      - 
      - release_1_0.rst
+   * - F1
+     - 1ce892b
+     - ple_top
+     - release 1.1's functional ECO on T9's final database: 32 cells
+       added, 8 removed, 74 nets routed again, then final, report, GDS
+       and clock report (flow report at SS and FF)
+     - +23.0
+     - 0
+     - +1.4 (FF)
+     - 
+     - 0
+     - 
+     - f1_release_1_1_eco.rst
