@@ -109,6 +109,13 @@ gate (+23.0 ps). The first routed try, whose NAND2 read the inverted
 ``lane_reset`` from the lane's column, read -174.3 ps at SS on the same
 kind of path, and was replaced before any later stage ran.
 
+The final stage's report on the ECO's final database reads the same
+(setup +23.0 ps at SS, hold +1.4 ps at FF, setup +163.5 ps at FF). Its
+clock report is release 1.0's within 1.2 ps: top registers at 499.5 to
+558.9 ps at SS (release 1.0: 499.5 to 559.5 ps), the lanes' clk_core pins
+at 319.1 to 327.7 ps, and regional gate enable slack of at least +300.5 ps
+for setup at SS and +202.2 ps for hold at FF.
+
 Checks on the ECO's final database (``build/ple_top_eco/6_final``), run by
 hand on the ECO configuration with ``--only`` and a folder of its own
 (``build/signoff_eco_partial``):
