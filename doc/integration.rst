@@ -603,8 +603,9 @@ In run F1 the ECO added 32 cells, removed the 8 NOR2s, and routed 74 nets
 again, two of them release 1.0 nets whose pins the router could not reach
 on their old wires (``flow/ple_top/eco_function_strip.txt``). The router's
 report is empty, and the extracted database reads setup +23.0 ps at SS and
-hold +1.4 ps at FF in the flow's report. The equivalence check against the
-patched RTL's synthesis passes. Release 1.1 is not signed off yet, so the
+hold +1.4 ps at FF in the flow's report, and flat timing with the lane
+reads setup +11.8 ps at SS and hold +1.4 ps at FF with the clock report
+passing. The equivalence check against the patched RTL's synthesis passes. Release 1.1 is not signed off yet, so the
 figures in "Results" and the hand-off remain release 1.0's.
 
 A metal-only change was not possible. The layout holds no spare cells, and the

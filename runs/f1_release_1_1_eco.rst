@@ -138,7 +138,17 @@ synthesis 95.8%, ``scripts/floorplan_figures`` 52.7% and seven channels of
 10.368 um, ``scripts/reset_xcheck`` on the patched RTL 0 control outputs
 unknown after each of 11 resets. ``scripts/scan_shift`` on the ECO's netlist with release 1.0's chain list
 shifts through 81 of 81 chains. ``scripts/flat_timing`` on the ECO's netlist
-and SPEF with the lane's had not ended at the landing.
+and SPEF with the lane's (run by hand into ``build/signoff/flat_timing_eco``)
+passes in every session::
+
+   RESULT flat_timing SS/func 11.8/12.9 PASS
+   RESULT flat_timing SS/shift 525.9/12.9 PASS
+   RESULT flat_timing FF/func 141.8/1.4 PASS
+   RESULT flat_timing FF/shift 659.6/1.4 PASS
+   RESULT clock_report ple_top clk_core 499.5-585.4 skew 85.9 at SS, lane pins 12.3, ch_clk max 198.4 skew 37.9, gate enable setup 300.5 hold 202.2 PASS
+
+Release 1.0 read +10.2 ps setup at SS and +1.2 ps hold at FF flat, with
+clk_core at 499.5 to 585.2 ps and skew 85.7 ps.
 
 The bench of the patched RTL (``stall``, 24 of 24 items) gives 100.00% of
 channel cycles on the seven running lanes while lane 6 is in reset with its
@@ -153,5 +163,8 @@ Not run
 The ECO configuration's whole ``signoff run`` (its routing, drc, lvs,
 timing, clocks, power and IR checks among them), its ``--release`` run, the
 hand-off views of the ECO database and ``scripts/view_check`` on them, and
-``make signoff`` from an empty build folder were not run. A whole sign-off
+``make signoff`` from an empty build folder were not run. CI on a clean
+clone of 1ce892b with an empty build folder passed every step in 1,767 s,
+the ECO's bench, mutants and coverage among them, while flat timing ran
+beside it. A whole sign-off
 run of the top takes about four hours on eleven cores.
