@@ -377,8 +377,10 @@ Each reset is active low, asserted asynchronously and released through a
 synchronizer in every domain that it resets. It must be held low for at
 least 8 cycles of the slowest clock that it resets, with those clocks
 running. That is 17.8 ns (8 ``ch_clk`` cycles) for ``rst_core_n`` and
-``rst_ch_n[i]``, and 80 ns for ``rst_cfg_n``. A gated lane gets its clock
-back by itself at the start of either reset.
+``rst_ch_n[i]``, and 80 ns for ``rst_cfg_n``. ``ch_clk[i]`` may stop after
+those 8 cycles of a channel reset (*Erigeron-PLE interface*, section
+"Concurrent events"). A gated lane gets its clock back by itself in either
+reset, at the edges that the interface's section "Status" gives.
 
 .. list-table::
    :header-rows: 1
@@ -404,22 +406,24 @@ any order. A channel reset that is still asserted when the core reset ends
 leaves its lane in service, and no ``FLUSH`` write is needed after power-up.
 A channel reset asserted later takes its lane out of service. Firmware then
 holds lane i's traffic, writes 1 to bit i of ``FLUSH`` and resumes after
-``reg_ack``, which gives a restart at a descriptor and sector boundary. The
-*Erigeron-PLE interface*, section "Clocks and resets", gives the outcome at
-each port.
+``reg_ack``. For a host that follows ``stat_lane_ready`` and
+``stat_desc_ready`` of every lane, this gives a restart at a descriptor and
+sector boundary. The *Erigeron-PLE interface*, section "Clocks and resets",
+gives the outcome at each port.
 
 Register port
 -------------
 
 The register port is a four-phase request and acknowledge on ``cfg_clk``,
-with an 8-bit byte address and 32-bit data. The host holds ``reg_addr``,
-``reg_write`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``,
-then lowers ``reg_req`` and waits for ``reg_ack`` to fall. The request crosses
-to ``clk_core`` through a synchronizer beside a held bus, and the
-acknowledge comes back the same way, as in the reference document
-*Multi-Clock Domains*, section "Handshaking Protocols". An access made during
-a core reset waits for the reset to end. The register map is in the
-*Erigeron-PLE interface*, section "Register port".
+with an 8-bit byte address and 32-bit data. The host drives ``reg_addr``,
+``reg_write`` and ``reg_wdata`` no later than the edge at which it raises
+``reg_req``, holds all four until it sees ``reg_ack``, then lowers
+``reg_req`` and waits for ``reg_ack`` to fall. The request crosses to
+``clk_core`` through a synchronizer beside a held bus, and the acknowledge
+comes back the same way, as in the reference document *Multi-Clock Domains*,
+section "Handshaking Protocols". An access made during a core reset waits
+for the reset to end. The register map is in the *Erigeron-PLE interface*,
+section "Register port".
 
 Scan
 ----

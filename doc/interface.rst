@@ -115,9 +115,10 @@ Clocks and resets
 
 Each reset is synchronized into each domain that it resets. Assertion and
 release both take effect on clock edges of that domain, two to four cycles after
-the port changes. A domain therefore needs a running clock while its reset is
-asserted. A reset must be held low for at least 8 cycles of the slowest clock
-that it resets.
+the port changes. A reset must be held low for at least 8 cycles of the
+slowest clock that it resets, and a domain therefore needs a running clock for
+the first 8 cycles of its reset (see "Concurrent events" for ``ch_clk[i]``
+stopped during a channel reset).
 
 What each reset does alone:
 
@@ -132,11 +133,11 @@ What each reset does alone:
 * ``rst_ch_n[i]`` resets lane i on both of its clocks and empties what the top
   holds for lane i beyond its ingress stage. ``FLUSH`` bit i is set from the
   start of the reset. While lane i is in reset, and after the release while it
-  is out of service, the top accepts and discards each descriptor and sector
-  beat addressed to lane i, until firmware writes 1 to bit i of ``FLUSH``. It
-  counts each discarded descriptor, and each sector whose ``tlast`` beat it
-  discards. The other lanes and the top keep running, and the counters keep
-  their values.
+  is out of service, the top discards each descriptor and sector beat addressed
+  to lane i that leaves the head of its ingress stage, until firmware writes 1
+  to bit i of ``FLUSH``. It counts each discarded descriptor, and each sector
+  whose ``tlast`` beat it discards. The other lanes and the top keep running,
+  and the counters keep their values.
 * ``rst_cfg_n`` resets the cfg side of the register port only. ``reg_ack`` and
   ``reg_rdata`` are 0 during the reset. An access in progress takes effect in
   the core once or not at all, and the order is free.
@@ -360,14 +361,15 @@ All status outputs are registered on ``clk_core``.
    * - ``stat_error``
      - Any sticky bit of ``STATUS`` is set.
 
-The top stops lane i's clock while lane i is idle and nothing is held for it.
-If a descriptor or beat for lane i is accepted at the top's ports at rising
-edge t, ``stat_lane_active[i]`` is high from edge t+4 at the latest (the value
-that it takes at that edge). It stays high until the lane is idle with nothing
-held for it, and for at least seven cycles more. The gate is also open while
-either of the lane's resets is asserted and for at least four cycles after its
-release, while a rate change is pending, and while ``GATE_CTRL`` bit 0 is 0.
-``scan_en`` opens every gate.
+The top stops lane i's clock while lane i is idle and nothing is held for it. If
+a descriptor or beat for lane i is accepted at the top's ports at rising edge t,
+``stat_lane_active[i]`` is high from edge t+4 at the latest (the value that it
+takes at that edge). It stays high until the lane is idle with nothing held for
+it, and for at least seven cycles more. The gate is also open during a core
+reset, and from the second ``clk_core`` edge after ``LANE_STATE`` bit 16+i rises
+in a channel reset, in both cases until at least four cycles after the release,
+while a rate change is pending, and while ``GATE_CTRL`` bit 0 is 0. ``scan_en``
+opens every gate.
 
 Channel outputs (``chan_``)
 ---------------------------
@@ -425,12 +427,12 @@ Register port (``reg_``)
 ------------------------
 
 The register port is a four-phase request and acknowledge on ``cfg_clk``. The
-host drives ``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises
-``reg_req`` and holds all four until it sees ``reg_ack`` high. The host then
-lowers ``reg_req``, and ``reg_ack`` falls two ``cfg_clk`` edges after the edge
-that samples ``reg_req`` low. A new request may start once ``reg_ack`` is low.
-``reg_rdata`` is valid while ``reg_ack`` is high and keeps its value until the
-next access or ``rst_cfg_n``.
+host drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` no later than the edge
+at which it raises ``reg_req``, and holds all four until it sees ``reg_ack``
+high. The host then lowers ``reg_req``, and ``reg_ack`` falls two ``cfg_clk``
+edges after the edge that samples ``reg_req`` low. A new request may start once
+``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high and keeps
+its value until the next access or ``rst_cfg_n``.
 
 An access takes effect in the core domain once, in one core cycle between the
 rise of ``reg_req`` and the rise of ``reg_ack``. One that arrives during a core
@@ -506,14 +508,15 @@ Rate change
 -----------
 
 A write to ``RATE_REQ`` while no change is pending accepts the request, and
-``stat_rate_pending`` rises. Each lane then notes which of its dies have an
-open stripe of that class whose rate is fixed. A lane counts a noted stripe
-complete once its aligner has taken the descriptor that fills the stripe or
-straddles out of it. It reports done once all words of the sectors taken by
-then have been read from the ring. The request commits once all lanes have
-reported done, and at that edge ``RATE_TABLE`` changes and
-``stat_rate_pending`` falls. Up to four words already read from the ring
-can still wait at ``chan_``, because the commit does not wait for the channel.
+``stat_rate_pending`` rises. Each lane then notes which of its dies have an open
+stripe of that class whose rate is fixed. A lane counts a noted stripe complete
+once its aligner has taken the descriptor that fills the stripe or straddles out
+of it. It reports done once all words of the sectors taken by then (by the
+request, if it noted no stripe) have been read from the ring. The request
+commits once all lanes have reported done, and at that edge ``RATE_TABLE``
+changes and ``stat_rate_pending`` falls. Up to four words already read from the
+ring can still wait at ``chan_``, because the commit does not wait for the
+channel.
 
 A lane that is in reset or out of service counts as done and drops its notes,
 and a lane returned to service during a change has no notes. A noted stripe is
@@ -561,8 +564,8 @@ Concurrent events
    * - ``chan_ready[i]`` stays low, or lane i waits for the beats of a sector
        that it has taken, while a change is pending.
      - The change stays pending, because lane i reports done only once every
-       sector that it had taken when its noted stripes completed has left its
-       ring. The other lanes run on.
+       sector that it had taken when its noted stripes completed (at the
+       request, if it noted none) has left its ring. The other lanes run on.
    * - ``rst_core_n`` asserts while a change is pending.
      - The change is dropped. ``stat_rate_pending`` is low and ``RATE_TABLE``
        reads 0xE4 after the reset.
@@ -629,11 +632,16 @@ Concurrent events
      - It sees the reset values. ``LANE_STATE`` reads 0x00FF_FF00, because
        the top still sees every lane in reset and none idle.
    * - ``ch_clk[i]`` is stopped while a reset of lane i is asserted.
-     - Lane i stays in reset, with ``LANE_STATE`` bit 16+i at 1, until
-       ``ch_clk[i]`` has run for a few cycles, because each side of the lane
-       leaves reset only after it has seen the other side in reset. The top
-       and the other lanes are not held. Transfers for lane i are discarded
-       and counted for as long as the reset lasts.
+     - If ``ch_clk[i]`` stopped before the reset asserted, lane i stays in
+       reset, with ``LANE_STATE`` bit 16+i at 1, until ``ch_clk[i]`` has run
+       for a few cycles. If it stops after the reset has been held for 8
+       running ``ch_clk[i]`` cycles, lane i leaves reset at the release as
+       usual, and ``chan_valid[i]`` stays low, with the words that lane i
+       takes held in its ring, until ``ch_clk[i]`` runs again. A reset whose
+       clock stops within its first 8 cycles must stay asserted until
+       ``ch_clk[i]`` has run 8 more. The top and the other lanes are not
+       held. Transfers for lane i are discarded and counted for as long as the
+       reset lasts.
    * - ``rst_core_n`` asserts during a register access.
      - An acknowledge already given stays, and the access completes. An access
        not yet made is made after the reset.
@@ -651,7 +659,12 @@ Concurrent events
        no effect.
    * - ``FLUSH`` bit i written while transfers for lane i arrive.
      - Each is discarded or delivered, and the order is free. Firmware holds
-       lane i's traffic from before the write until ``reg_ack``.
+       lane i's traffic from before the write until ``reg_ack``. A transfer
+       for lane i accepted before the write is discarded if it leaves its
+       ingress stage before the write takes effect, and goes to lane i if it
+       still waits there behind another lane's transfer. A host that follows
+       the ready status of every lane leaves no transfer waiting, so its
+       restart is clean.
    * - ``GATE_CTRL`` bit 0 written 0.
      - ``stat_lane_active`` is all ones by the time ``reg_ack`` rises.
    * - A counter register is written in the cycle it counts.

@@ -368,12 +368,13 @@ Rate-change answer, idle and gating
 
 After a ``rate_req`` the queue notes the dies whose committed context has an
 open stripe (opened and not full) of the requested class. The lane drops
-``lane_rate_done`` if it noted any. Once a descriptor that reaches the end of
-each noted stripe has been taken, the lane latches the ring position just past
-the last word of all sectors taken so far. ``lane_rate_done`` rises when the
-synchronized read pointer reaches the latched position. It reflects the
-request from the third edge after ``rate_req`` is sampled at the lane port, and
-``rate_commit`` returns it to the idle state, which is high.
+``lane_rate_done`` if it noted any stripe or if a sector that it has taken has
+not yet left the ring. Once a descriptor that reaches the end of each noted
+stripe has been taken (at once if it noted none), the lane latches the ring
+position just past the last word of all sectors taken so far. ``lane_rate_done``
+rises when the synchronized read pointer reaches the latched position. It
+reflects the request from the third edge after ``rate_req`` is sampled at the
+lane port, and ``rate_commit`` returns it to the idle state, which is high.
 
 ``lane_idle`` is high while the queue is empty, the aligner is idle, the input
 skids are empty and no rate obligation is open. The drain may still be sending,
@@ -509,8 +510,11 @@ any of these holds:
 * the top holds a descriptor or beat for the lane, in a skid, the pipeline, the
   gearbox or the descriptor buffer
 * a rate change is pending
-* ``rst_core_n`` or ``rst_ch_n[i]`` is asserted, and for at least four cycles
-  after its release
+* ``rst_core_n`` is asserted (the enable flops reset to on), or the top takes
+  lane i as in reset (its ``lane_reset`` bit, which ``LANE_STATE`` shows; the
+  run request and then the enable are registered, so the gate opens from the
+  second edge after the bit rises), and for at least four cycles after the
+  release
 * ``GATE_CTRL`` bit 0 is 0
 
 ``scan_en`` opens all gates through their test enables. A run request holds for
@@ -581,8 +585,8 @@ decide when it takes effect.
 3. Until the commit, new stripes of that class still open at the old rate, so no
    lane stalls on a pending change.
 4. The request commits once all lanes report that each noted stripe is complete
-   (a descriptor that reaches its end has been taken) and that the stripe's last
-   word has left the ring.
+   (a descriptor that reaches its end has been taken) and that every sector
+   taken by then has left the ring.
 5. A lane that is in reset or out of service counts as done and drops its notes.
    This holds from the cycle it enters reset, and a lane returned to service
    during a pending change has no notes.
@@ -638,13 +642,15 @@ at the ports is in the *Erigeron-PLE interface*, section "Clocks and resets".
    return during the reset. It discards and counts transfers for lane i that
    reach the head of a skid, sets ``FLUSH`` bit i if any waits in a skid, keeps
    ``stat_lane_ready[i]`` and ``stat_desc_ready[i]`` low, holds ``FLUSH`` bit i
-   set, and takes lane i as
-   done for a pending rate change. After the release lane i is out of service
-   until firmware writes bit i of ``FLUSH``, which gives the host a clean
-   restart at a descriptor and sector boundary. The other lanes and the top
-   carry on, and the counters keep their values. A channel reset that is still
-   asserted when the core reset ends counts as part of it, and leaves the lane
-   in service.
+   set, and takes lane i as done for a pending rate change. After the release
+   lane i is out of service until firmware writes bit i of ``FLUSH``, which
+   gives a host that follows ``stat_lane_ready`` and ``stat_desc_ready`` of
+   every lane a clean restart at a descriptor and sector boundary. A transfer
+   for lane i that still waits in a skid behind another lane's when the write
+   takes effect goes to lane i (see the *Erigeron-PLE interface*, section
+   "Concurrent events"). The other lanes and the top carry on, and the counters
+   keep their values. A channel reset that is still asserted when the core
+   reset ends counts as part of it, and leaves the lane in service.
 
 ``rst_cfg_n``
    Resets the cfg side of the register port. The core side sees the request
